@@ -30,8 +30,8 @@ gatesyn ref --top "$EQUIV_TOP" $libraries $removed --threads "$THREADS" \
 # netlist copy without the same ports
 python3 "$(dirname "$0")/drop_ports.py" "$EQUIV_NETLIST" "$inputs/netlist.v" "$EQUIV_TOP" $EQUIV_REMOVED_PORTS
 
-# stages of the synthesis run, as hints
-cp -R "$EQUIV_STAGES" "$inputs/stages"
+# hints of the synthesis run, with its stages
+cp -R "$EQUIV_HINTS" "$inputs/hints"
 
 # job
 library_list=$(printf "'%s', " $EQUIV_LIBS)

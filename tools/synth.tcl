@@ -18,9 +18,15 @@ foreach library [setting SYNTH_LIBS] {
 set_dont_use [setting SYNTH_DONT_USE]
 
 # registers stay as written, so the sign-off register check and the scan swap see every one
+# Kept registers still get clock gates; without set_keep_registers the tile lost 172 register bits (run gating-1).
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# clock gates in place of the hold multiplexers of register groups that share an enable
+if {[setting SYNTH_CLOCK_GATING 0]} {
+  set_clock_gating -cells [setting SYNTH_CLOCK_GATE_CELLS] -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS]
+}
 
 # sources
 foreach box [setting SYNTH_BLACKBOXES none] {
@@ -31,8 +37,16 @@ read_rtl -top $top {*}[setting SYNTH_RTL]
 # constraints
 read_sdc -read_dir [setting SDC_HELPER_DIR] [setting SYNTH_SDC]
 
-# inner stages, for the equivalence check
 set options [list -effort [setting SYNTH_EFFORT medium]]
+
+# the workload's activity at the ports, by which the gated groups are chosen
+set activity [setting SYNTH_ACTIVITY none]
+if {$activity ne "none"} {
+  read_activity -scope [setting SYNTH_ACTIVITY_SCOPE] $activity
+  lappend options -power [setting SYNTH_POWER_WEIGHT]
+}
+
+# inner stages, for the equivalence check
 set stages [setting SYNTH_STAGES none]
 if {$stages ne "none"} {
   file delete -force $stages
@@ -40,8 +54,16 @@ if {$stages ne "none"} {
 }
 synthesize {*}$options
 
+# hints for the equivalence check, which take the clock gates as enables
+set hints [setting SYNTH_HINTS none]
+if {$hints ne "none"} {
+  file delete -force $hints
+  write_hints $hints
+}
+
 report_results > $reports/results.txt
 report_checks -path_count 20 > $reports/paths.txt
 report_cell_usage -flat > $reports/cells.txt
 report_self_check > $reports/self_check.txt
+write_register_record -flat $reports/registers.tsv
 write_netlist [setting SYNTH_NETLIST]

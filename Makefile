@@ -36,6 +36,24 @@ export KIT_LIBS_FF := $(strip $(call kit_libs,FF))
 export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 SYNTH_DONT_USE := $(KIT_DONT_USE) SDF*
 
+# Synthesis puts the kit's clock gate in place of the hold multiplexers of every group of register bits that
+# shares an enable, at both levels and on both clocks, choosing the groups by the workload's activity at the
+# level's ports. An ICGx1 has the area of about three hold multiplexers, so a group of fewer than four bits keeps
+# its multiplexers. Layout sizes the gates.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS := 4
+CLOCK_GATE_POWER_WEIGHT := 1
+SYNTH_GATING_SETTINGS := $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_POWER_WEIGHT)
+export SYNTH_CLOCK_GATING := 1
+export SYNTH_CLOCK_GATE_CELLS := $(CLOCK_GATE_CELL)
+export SYNTH_CLOCK_GATE_MIN_BITS := $(CLOCK_GATE_MIN_BITS)
+export SYNTH_POWER_WEIGHT := $(CLOCK_GATE_POWER_WEIGHT)
+
+# the workload's activity at each level's ports, from the RTL bench, by which synthesis chooses the gated groups
+ACTIVITY_BUILD := $(BUILD)/activity
+TILE_ACTIVITY := $(ACTIVITY_BUILD)/dm_tile_ports.vcd
+CLUSTER_ACTIVITY := $(ACTIVITY_BUILD)/dm_cluster_ports.vcd
+
 # A stage reruns when the content of its inputs or its settings change, never on a date alone:
 # its sum file is rewritten only when the sum differs.
 define content_sum
@@ -61,18 +79,21 @@ CLUSTER_SDC ?= $(sort $(wildcard constraints/dm_cluster.*.sdc))
 CLUSTER_SYNTH_SDC ?= constraints/dm_cluster.func.sdc
 CLUSTER_NETLIST := $(CLUSTER_BUILD)/synth/dm_cluster.v
 CLUSTER_TILE_VIEW := $(TILE_BUILD)/views/dm_tile_SS.lib
-CLUSTER_SYNTH_SETTINGS := $(FLAVOURS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
+CLUSTER_SYNTH_SETTINGS := $(FLAVOURS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_GATING_SETTINGS)
 
 .PHONY: synth-cluster
 synth-cluster: $(CLUSTER_NETLIST)
 
-$(CLUSTER_BUILD)/synth.sum: $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_TILE_VIEW) tools/synth.tcl tools/tools.mk FORCE
+$(CLUSTER_BUILD)/synth.sum: $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_TILE_VIEW) $(CLUSTER_ACTIVITY) tools/synth.tcl tools/tools.mk \
+    FORCE
 	$(call content_sum,$(CLUSTER_SYNTH_SETTINGS))
 
 $(CLUSTER_NETLIST): export DESIGN := dm_cluster
 $(CLUSTER_NETLIST): export SYNTH_RTL := $(CLUSTER_RTL)
 $(CLUSTER_NETLIST): export SYNTH_SDC := $(CLUSTER_SYNTH_SDC)
 $(CLUSTER_NETLIST): export SYNTH_LIBS := $(KIT_LIBS_SS) $(CLUSTER_TILE_VIEW)
+$(CLUSTER_NETLIST): export SYNTH_ACTIVITY := $(CLUSTER_ACTIVITY)
+$(CLUSTER_NETLIST): export SYNTH_ACTIVITY_SCOPE := dm_cluster_tb/dut
 $(CLUSTER_NETLIST): export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
 $(CLUSTER_NETLIST): export SYNTH_BLACKBOXES := dm_tile
 $(CLUSTER_NETLIST): export SYNTH_REPORTS := $(CLUSTER_BUILD)/synth/reports
@@ -130,3 +151,5 @@ clean: clean-tile $(if $(wildcard flow/dm_cluster.mk),clean-cluster)
 	rm -rf $(CLUSTER_BUILD)/synth $(CLUSTER_BUILD)/synth.sum $(BUILD)/lint
 
 FORCE:
+
+include flow/activity.mk

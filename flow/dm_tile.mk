@@ -6,11 +6,12 @@ TILE_SDC := $(sort constraints/dm_tile.func.sdc constraints/dm_tile.scan_shift.s
 TILE_FLOW := $(sort $(wildcard flow/lib/*.tcl)) flow/dm_tile/setup.tcl tools/tools.mk
 TILE_NETLIST := $(TILE_BUILD)/synth/dm_tile.v
 TILE_STAGES := $(TILE_BUILD)/synth/stages
+TILE_HINTS := $(TILE_BUILD)/synth/hints
 TILE_OUTLINE ?= flow/dm_tile/outline.tcl
 TILE_CORNERS := SS TT FF
 TILE_VIEWS := $(TILE_BUILD)/views/dm_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/dm_tile_$(corner).lib)
 
-TILE_SYNTH_SETTINGS := $(FLAVOURS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
+TILE_SYNTH_SETTINGS := $(FLAVOURS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_GATING_SETTINGS)
 TILE_LAYOUT_SETTINGS := $(FLAVOURS) $(KIT_DONT_USE)
 
 .PHONY: synth-tile outline-tile floorplan-tile place-tile views-tile clock-tile route-tile final-tile gds-tile \
@@ -33,17 +34,20 @@ $(TILE_LAYOUT_TARGETS): export FLOW_SDC := $(TILE_FLOW_SDC)
 $(TILE_LAYOUT_TARGETS): export FLOW_OUTLINE := $(TILE_OUTLINE)
 
 # synthesis
-$(TILE_BUILD)/synth.sum: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(TILE_BUILD)/synth.sum: $(TILE_RTL) $(TILE_SDC) $(TILE_ACTIVITY) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_sum,$(TILE_SYNTH_SETTINGS))
 
 $(TILE_NETLIST): export DESIGN := dm_tile
 $(TILE_NETLIST): export SYNTH_RTL := $(TILE_RTL)
 $(TILE_NETLIST): export SYNTH_SDC := $(TILE_FLOW_SDC)
 $(TILE_NETLIST): export SYNTH_LIBS := $(KIT_LIBS_SS)
+$(TILE_NETLIST): export SYNTH_ACTIVITY := $(TILE_ACTIVITY)
+$(TILE_NETLIST): export SYNTH_ACTIVITY_SCOPE := dm_tile_tb/dut
 $(TILE_NETLIST): export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
 $(TILE_NETLIST): export SYNTH_BLACKBOXES := none
 $(TILE_NETLIST): export SYNTH_REPORTS := $(TILE_BUILD)/synth/reports
 $(TILE_NETLIST): export SYNTH_STAGES := $(TILE_STAGES)
+$(TILE_NETLIST): export SYNTH_HINTS := $(TILE_HINTS)
 $(TILE_NETLIST): export SYNTH_NETLIST := $(TILE_NETLIST)
 $(TILE_NETLIST): $(TILE_BUILD)/synth.sum
 	@mkdir -p $(@D)
@@ -89,7 +93,7 @@ $(TILE_EQUIV)/equiv.pass: export EQUIV_TOP := dm_tile
 $(TILE_EQUIV)/equiv.pass: export EQUIV_RTL := $(TILE_EQUIV_RTL)
 $(TILE_EQUIV)/equiv.pass: export EQUIV_LIBS := $(KIT_LIBS_SS)
 $(TILE_EQUIV)/equiv.pass: export EQUIV_NETLIST := $(TILE_EQUIV_NETLIST)
-$(TILE_EQUIV)/equiv.pass: export EQUIV_STAGES := $(TILE_STAGES)
+$(TILE_EQUIV)/equiv.pass: export EQUIV_HINTS := $(TILE_HINTS)
 $(TILE_EQUIV)/equiv.pass: export EQUIV_REMOVED_PORTS := scan_out
 $(TILE_EQUIV)/equiv.pass: export EQUIV_BUDGET_S := $(EQUIV_BUDGET_S)
 $(TILE_EQUIV)/equiv.pass: $(TILE_EQUIV)/equiv.sum

@@ -74,3 +74,13 @@ from = ["u_config_clk.snapshot_control*", "u_config_clk.snapshot_k*", "u_config_
   "u_config_clk.snapshot_status*", "u_config_clk.snapshot_tx_miss*", "u_config_clk.snapshot_rx_miss*",
   "u_config_clk.snapshot_overflow*"]
 reason = "held status, stable until acknowledged and copied when u_config.u_snapshot_sync shows its toggle"
+
+# Power and the drop's activity over the workload's full-rate window alone. The workload run also holds
+# reset, ring configuration at 100 MHz and the ramp, where gated registers idle and the average would read
+# below the full-rate load. The window is the one in which the bench measures one amplitude per lane and cycle
+# each way: from three symbols (3n = 384 cycles) after the first FEC output word for 1024 cycles, which is
+# 1689.324 to 2893.548 ns at 1.176 ns; tb/dm_cluster_power_window.sv prints it from the bench's own record,
+# the same for each of the seeds tried (the default and 1 to 3). The bounds are rounded inwards.
+[power]
+from_ns = 1690
+to_ns = 2893

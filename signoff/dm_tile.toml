@@ -27,3 +27,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power and the drop's activity over the workload's full-rate window alone. The workload run also holds
+# reset and the ramp, where gated registers idle and the average would read below the full-rate load. The
+# window is the one in which the bench measures one word a cycle each way: from 200 cycles after the first
+# transmit word for 1400 cycles, which is 281.652 to 1928.052 ns at 1.176 ns (the bench counts a cycle at
+# each rising edge, the first at half a period); tb/dm_tile_power_window.sv prints it from the bench's own
+# record, the same for each of the seeds tried (the default and 1 to 3). The bounds are rounded inwards.
+[power]
+from_ns = 282
+to_ns = 1928

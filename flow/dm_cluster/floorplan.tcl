@@ -224,10 +224,12 @@ dict for {index inst} $tile_index {
 }
 
 # Synthesis leaves the gates of these modules unnamed. A gate that only drives cells of one region joins it, so
-# that the region does not keep its registers apart from their own logic.
+# that the region does not keep its registers apart from their own logic. So does a clock gate, which must sit
+# among its registers, since its enable arrives the subtree's delay later than theirs.
 foreach pass {1 2 3} {
   foreach candidate [$block getInsts] {
-    if {[dict exists $owner $candidate] || [[$candidate getMaster] isBlock] || [[$candidate getMaster] isSequential]} {
+    set master [$candidate getMaster]
+    if {[dict exists $owner $candidate] || [$master isBlock] || ([$master isSequential] && ![regexp {^ICG} [$master getName]])} {
       continue
     }
     set keys {}

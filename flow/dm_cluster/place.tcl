@@ -19,6 +19,7 @@ global_placement -timing_driven -density $place_density
 save_stage global_place
 
 source flow/scan/stitch.tcl
+source flow/clone_gates.tcl
 check_constraints
 
 # a buffer at every port

@@ -15,6 +15,7 @@ global_placement -timing_driven -density $place_density
 save_stage global_place
 
 source flow/scan/stitch.tcl
+source flow/clone_gates.tcl
 check_constraints
 
 # a buffer at every port, so the partition's pins see one known cell

@@ -22,6 +22,8 @@ set end_pin_layer M5
 set place_density 0.70
 
 # clock tree
+# registers behind one clock gate at most
+set gate_sinks_most 24
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set hold_margin 5

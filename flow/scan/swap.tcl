@@ -73,3 +73,31 @@ if {[llength $missing]} {
   error "scan swap: no scan twin for [lsort -unique $missing]"
 }
 puts "scan swap: $swapped flops now scan flops"
+
+# Synthesis ties the test enable of the clock gates that it inserts low. It takes scan_en, so that every gate is
+# open while the chains shift; a gate whose test enable already has a driver other than a tie cell keeps it.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set opened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || [tie_driven $net]} {
+    if {$net ne "NULL"} {
+      $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr opened
+  }
+}
+puts "scan swap: $opened clock gates now take scan_en as test enable"

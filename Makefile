@@ -68,8 +68,10 @@ include flow/dm_cluster.mk
 include flow/pictures.mk
 include flow/checks_scan.mk
 include flow/checks.mk
+include flow/checks_gates.mk
 include flow/checks_ir.mk
 include flow/checks_flat.mk
+include flow/checks_clock.mk
 include flow/handoff.mk
 
 # cluster synthesis, the tile as a black box with its slow view

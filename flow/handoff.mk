@@ -130,7 +130,8 @@ handoff: $(filter-out $(IR_BUILD)/%,$(HANDOFF_FILES)) scripts/handoff_manifest.p
 # every level from RTL to GDS, the sign-off command on each, the project's own checks and the hand-off
 # A failed sign-off stops the run, and an open verdict lists its pending rows. The hand-off comes last, so that it
 # takes the drop maps of this run.
-OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x sim-scan check-flat-timing check-ir
+OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x sim-scan check-flat-timing check-ir \
+  check-clock-gates check-clock-tree
 
 signoff: $(HANDOFF_VIEWS)
 	signoff run signoff/dm_tile.toml -j $(THREADS) --out $(BUILD)/signoff/dm_tile
@@ -150,3 +151,40 @@ release:
 	  $(call release_level,dm_tile,); \
 	  $(call release_level,dm_cluster,-D build=$(BUILD)); \
 	  exit $$status
+
+# drop-in views against a build of release 1.0 (make compare-release RELEASE_BUILD=...)
+# The views are compared as they stand in both folders, so the comparison never starts a layout run and a missing
+# view fails.
+COMPARE_BUILD := $(BUILD)/compare_release
+compare_views = $(PYTHON) scripts/compare_views.py \
+  --release-lef $(RELEASE_BUILD)/dm_tile/views/dm_tile.lef --lef $(1) \
+  --release-def $(RELEASE_BUILD)/dm_cluster/final.def --def $(2) \
+  --release-bumps $(RELEASE_BUILD)/dm_cluster/bumps.csv --bumps $(3) \
+  $(addprefix --release-handoff-bumps ,$(wildcard $(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv)) \
+  $(addprefix --handoff-bumps ,$(wildcard $(4)))
+need_release_build = $(if $(RELEASE_BUILD),,$(error $@: set RELEASE_BUILD to a build folder of release 1.0))
+
+.PHONY: compare-release test-compare-release
+compare-release:
+	$(need_release_build)
+	$(call compare_views,$(TILE_BUILD)/views/dm_tile.lef,$(CLUSTER_FLOW_BUILD)/final.def,\
+	  $(CLUSTER_FLOW_BUILD)/bumps.csv,$(HANDOFF)/dm_cluster/dm_cluster.bumps.csv)
+
+# the release against itself must pass, and a copy of its LEF with the first pin rectangle moved by two M5 tracks
+# must fail on that pin
+test-compare-release:
+	$(need_release_build)
+	@mkdir -p $(COMPARE_BUILD)
+	$(call compare_views,$(RELEASE_BUILD)/dm_tile/views/dm_tile.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
+	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv)
+	awk '$$1 == "PIN" { pins = 1 } pins && !moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.096); \
+	  $$4 = sprintf("%.3f", $$4 + 0.096); moved = 1 } { print }' $(RELEASE_BUILD)/dm_tile/views/dm_tile.lef \
+	  > $(COMPARE_BUILD)/dm_tile.moved_pin.lef
+	@if cmp -s $(RELEASE_BUILD)/dm_tile/views/dm_tile.lef $(COMPARE_BUILD)/dm_tile.moved_pin.lef; then \
+	  echo "view comparison: the bad LEF is the release's own"; exit 1; fi
+	@status=0; $(call compare_views,$(COMPARE_BUILD)/dm_tile.moved_pin.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
+	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv) \
+	  > $(COMPARE_BUILD)/moved_pin.log 2>&1 || status=$$?; cat $(COMPARE_BUILD)/moved_pin.log; \
+	  if [ $$status != 1 ] || ! grep -q '^tile LEF: pin .*, the release has ' $(COMPARE_BUILD)/moved_pin.log; then \
+	    echo "view comparison: a moved pin rectangle was not caught"; exit 1; fi
+	@echo "view comparison: the moved pin rectangle was caught"

@@ -114,16 +114,30 @@ $(CLUSTER_FLOW_BUILD)/bumps.csv: $(CLUSTER_FLOW_BUILD)/floorplan.odb $(CLUSTER_T
 	$(PYTHON) scripts/bump_table.py --def $(CLUSTER_FLOW_BUILD)/floorplan.def --lef $(CLUSTER_TILE_LEF) \
 	  --settings flow/dm_cluster/setup.tcl --output $@ --sources $(CLUSTER_SOURCES)
 
-# floorplan rules of both levels, on the placed layouts
-check-floorplan: $(CLUSTER_FLOW_BUILD)/place.odb $(TILE_BUILD)/place.odb
+# floorplan rules of both levels, on the placed layouts, with the outlines, pins and tile slots of release 1.0
+FLOORPLAN_REFERENCE := signoff/release-1.0.floorplan.json
+
+check-floorplan: $(CLUSTER_FLOW_BUILD)/place.odb $(TILE_BUILD)/place.odb $(FLOORPLAN_REFERENCE)
 	$(PYTHON) scripts/check_floorplan.py \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(CLUSTER_TILE_LEF) \
 	  --tile-floorplan $(TILE_BUILD)/floorplan.def --tile-def $(TILE_BUILD)/place.def \
 	  --tile-chains $(TILE_BUILD)/reports/scan_chains.txt --tile-flow flow/dm_tile \
-	  --cluster-def $(CLUSTER_FLOW_BUILD)/place.def --cluster-flow flow/dm_cluster
+	  --cluster-def $(CLUSTER_FLOW_BUILD)/place.def --cluster-flow flow/dm_cluster \
+	  --reference $(FLOORPLAN_REFERENCE)
 
 test-check-floorplan:
 	$(PYTHON) -m unittest tests/test_check_floorplan.py
+
+# The reference is committed and taken again only on request, from the placed layouts of the build folder given
+# (make floorplan-reference REFERENCE_BUILD=...), which must hold the release that REFERENCE_RELEASE names.
+REFERENCE_RELEASE ?= release 1.0, commit f9d7958
+
+.PHONY: floorplan-reference
+floorplan-reference:
+	$(if $(REFERENCE_BUILD),,$(error floorplan-reference: set REFERENCE_BUILD to a build folder of $(REFERENCE_RELEASE)))
+	$(PYTHON) scripts/floorplan_reference.py --tile-def $(REFERENCE_BUILD)/dm_tile/place.def \
+	  --cluster-def $(REFERENCE_BUILD)/dm_cluster/place.def --release "$(REFERENCE_RELEASE)" \
+	  --output $(FLOORPLAN_REFERENCE)
 
 clean-cluster:
 	rm -rf $(CLUSTER_FLOW_BUILD)/reports $(CLUSTER_FLOW_BUILD)/bumps.csv \

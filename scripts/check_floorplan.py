@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import json
 import math
 import os
 import re
 import sys
 
-UTILIZATION_PCT = 58.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_LIMIT_PCT = 58.0
 MAX_CHANNEL_UM = 10.0
 TILE_CHAINS = 4
 TILE_TOP_LAYER = 6
@@ -79,7 +79,10 @@ class Def:
         if not units or not die:
             raise CannotRun(f"{path}: no UNITS or DIEAREA")
         self.units = float(units.group(1))
+        design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+        self.design = design.group(1) if design else None
         points = [(self.um(x), self.um(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+        self.die_points = points
         if len(points) == 2:
             (x1, y1), (x2, y2) = points
             points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
@@ -91,7 +94,16 @@ class Def:
                          r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
                          r"\s+STEP\s+(\d+)\s+(\d+)", text, re.M)]
         self.components = self.read_components(self.section(text, "COMPONENTS"))
-        self.pins = self.read_pins(self.section(text, "PINS"))
+        self.pin_shapes = {}
+        self.pins = {}
+        for statement in self.statements(self.section(text, "PINS")):
+            try:
+                name, special, ports = read_pin(statement, self.units)
+            except CannotRun as error:
+                raise CannotRun(f"{path}: {error}")
+            self.pin_shapes[name] = absolute_shapes(ports)
+            if not special:
+                self.pins[name] = shape_box(self.pin_shapes[name][0]) if self.pin_shapes[name] else None
         self.special_layers = self.read_wiring(self.section(text, "SPECIALNETS"))
         self.net_layers = self.read_wiring(self.section(text, "NETS"))
 
@@ -119,28 +131,6 @@ class Def:
                 components[name] = (master, "UNPLACED", None, None, None)
         return components
 
-    def read_pins(self, body):
-        pins = {}
-        for statement in self.statements(body):
-            words = statement.split()
-            name = unescape(words[1])
-            if re.search(r"\+\s*SPECIAL\b", statement):
-                continue
-            layer = re.search(r"\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                              statement)
-            placed = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
-            if not layer or not placed:
-                pins[name] = None
-                continue
-            x, y = self.um(placed.group(1)), self.um(placed.group(2))
-            corners = [(self.um(layer.group(2)), self.um(layer.group(3))),
-                       (self.um(layer.group(4)), self.um(layer.group(5)))]
-            turned = [rotate(cx, cy, placed.group(3)) for cx, cy in corners]
-            rect = (x + min(p[0] for p in turned), y + min(p[1] for p in turned),
-                    x + max(p[0] for p in turned), y + max(p[1] for p in turned))
-            pins[name] = (layer.group(1), rect)
-        return pins
-
     def read_wiring(self, body):
         layers = {}
         for statement in self.statements(body):
@@ -152,8 +142,100 @@ class Def:
         return layers
 
 
+LAYOUTS = {}
+
+
+# each DEF is read once, however many checks look at it
+def read_def(path):
+    if path not in LAYOUTS:
+        LAYOUTS[path] = Def(path)
+    return LAYOUTS[path]
+
+
 def unescape(name):
     return name.replace("\\", "")
+
+
+# pins: every port with its shapes and its placement
+
+PIN_ATTRIBUTES = ("NET", "SPECIAL", "DIRECTION", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "USE")
+PLACEMENTS = ("PLACED", "FIXED", "COVER")
+ORIENTS = ("N", "W", "S", "E", "FN", "FW", "FS", "FE")
+
+
+def read_pin(statement, units):
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise CannotRun(f"unread pin: {statement[:80]}")
+    name = unescape(tokens[1])
+    groups = []
+    for token in tokens[2:]:
+        if token == "+":
+            groups.append([])
+        elif groups:
+            groups[-1].append(token)
+        else:
+            raise CannotRun(f"pin {name}: unread {token}")
+    special = False
+    ports = [[None, []]]
+    started = False
+    for group in groups:
+        keyword = group[0] if group else ""
+        if keyword == "PORT":
+            if started:
+                ports.append([None, []])
+            started = True
+        elif keyword == "SPECIAL":
+            special = True
+        elif keyword in PIN_ATTRIBUTES or keyword.startswith("ANTENNA"):
+            continue
+        elif keyword in ("LAYER", "POLYGON"):
+            words = [word for word in group[1:] if word not in "()"]
+            layer, values = words[0], words[1:]
+            while values and values[0] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                values = values[2:]
+            try:
+                values = [int(value) / units for value in values]
+            except ValueError:
+                raise CannotRun(f"pin {name}: unread {' '.join(group)}")
+            if len(values) < 4 or len(values) % 2 or (keyword == "LAYER" and len(values) != 4):
+                raise CannotRun(f"pin {name}: unread {' '.join(group)}")
+            if keyword == "LAYER":
+                values = [min(values[0], values[2]), min(values[1], values[3]),
+                          max(values[0], values[2]), max(values[1], values[3])]
+            ports[-1][1].append((layer, values))
+        elif keyword in PLACEMENTS and len(group) == 6 and group[1] == "(" and group[4] == ")" \
+                and group[5] in ORIENTS:
+            try:
+                ports[-1][0] = (keyword, int(group[2]) / units, int(group[3]) / units, group[5])
+            except ValueError:
+                raise CannotRun(f"pin {name}: unread {' '.join(group)}")
+        else:
+            raise CannotRun(f"pin {name}: unread {' '.join(group) or '+'}")
+    return name, special, [(placement, shapes) for placement, shapes in ports if placement or shapes]
+
+
+def shape_box(shape):
+    layer, *values = shape
+    return layer, (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
+
+
+# layer and rectangle (or polygon points) of every shape on the die, in um, or None for a pin not placed
+def absolute_shapes(ports):
+    shapes = []
+    for placement, port_shapes in ports:
+        if placement is None:
+            return None
+        _, x, y, orient = placement
+        for layer, values in port_shapes:
+            points = [rotate(px, py, orient) for px, py in zip(values[0::2], values[1::2])]
+            points = [(round(x + px, 6), round(y + py, 6)) for px, py in points]
+            if len(values) == 4:
+                (x1, y1), (x2, y2) = points
+                shapes.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            else:
+                shapes.append((layer, *[value for point in points for value in point]))
+    return shapes or None
 
 
 def rotate(x, y, orient):
@@ -286,26 +368,9 @@ def check_tile(args, macros, sites, tile_master, faults):
     settings, layer_limits = read_flow(args.tile_flow)
 
     floorplan = Def(args.tile_floorplan)
-    row_area = 0.0
-    for site, _, _, count_x, count_y, step_x, _ in floorplan.rows:
-        if site not in sites:
-            raise CannotRun(f"{args.tile_floorplan}: site {site} is in no LEF")
-        row_area += count_x * count_y * sites[site][0] * sites[site][1]
-    if row_area <= 0:
-        raise CannotRun(f"{args.tile_floorplan}: no rows")
-    cell_area = 0.0
-    for name, (master, *_rest) in floorplan.components.items():
-        if master not in macros:
-            raise CannotRun(f"{args.tile_floorplan}: cell {master} of {name} is in no LEF")
-        kind, width, height = macros[master]
-        if kind[0] == "CORE" and not set(kind[1:]) & set(LOGIC_EXCLUDED):
-            cell_area += width * height
-    utilization = 100.0 * cell_area / row_area
-    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
-        faults.append(f"tile: utilization {utilization:.1f}% at the floorplan, wanted {UTILIZATION_PCT:.0f} +- "
-                      f"{UTILIZATION_TOLERANCE:.0f}")
+    utilization = check_utilization(floorplan, macros, sites, "tile", "at the floorplan", faults)
 
-    placed = Def(args.tile_def)
+    placed = read_def(args.tile_def)
     width, height = placed.box[2] - placed.box[0], placed.box[3] - placed.box[1]
     if tile_master not in macros:
         raise CannotRun(f"no LEF view of {tile_master}")
@@ -350,7 +415,32 @@ def check_tile(args, macros, sites, tile_master, faults):
                           f"through {flops} flops")
     for chain in sorted(set(chains) - set(range(TILE_CHAINS))):
         faults.append(f"tile: scan chain {chain} beyond the {TILE_CHAINS} of a tile")
-    return f"tile {width:.3f} x {height:.3f} um at {utilization:.1f}%, {pins} pins, {len(chains)} chains"
+    return f"tile {width:.3f} x {height:.3f} um at {utilization:.2f}%, {pins} pins, {len(chains)} chains"
+
+
+def check_utilization(design, macros, sites, level, stage, faults):
+    row_area = 0.0
+    for site, _, _, count_x, count_y, _, _ in design.rows:
+        if site not in sites:
+            raise CannotRun(f"{design.path}: site {site} is in no LEF")
+        row_area += count_x * count_y * sites[site][0] * sites[site][1]
+    if row_area <= 0:
+        raise CannotRun(f"{design.path}: no rows")
+    cell_area = 0.0
+    for name, (master, *_rest) in design.components.items():
+        if master not in macros:
+            raise CannotRun(f"{design.path}: cell {master} of {name} is in no LEF")
+        kind, width, height = macros[master]
+        if kind[0] == "CORE" and not set(kind[1:]) & set(LOGIC_EXCLUDED):
+            cell_area += width * height
+    # The figure is held to the bound as printed, because a core sized for 58% lands a few thousandths of a
+    # point to either side of it.
+    utilization = round(100.0 * cell_area / row_area, 2)
+    print(f"{level}: utilization {utilization:.2f}% {stage}, {cell_area:.1f} of {row_area:.1f} um2 of rows, "
+          f"at most {UTILIZATION_LIMIT_PCT:.0f}%")
+    if utilization > UTILIZATION_LIMIT_PCT:
+        faults.append(f"{level}: utilization {utilization:.2f}% {stage}, above {UTILIZATION_LIMIT_PCT:.0f}%")
+    return utilization
 
 
 def check_pins(design, groups, edges, level, faults):
@@ -387,10 +477,11 @@ def check_layers(design, top, level, faults):
 
 # checks of the cluster
 
-def check_cluster(args, macros, faults):
+def check_cluster(args, macros, sites, faults):
     settings, layer_limits = read_flow(args.cluster_flow)
     folder = args.cluster_flow
-    design = Def(args.cluster_def)
+    design = read_def(args.cluster_def)
+    utilization = check_utilization(design, macros, sites, "cluster", "at placement", faults)
 
     tile_master = setting(settings, "tile_master", folder)
     if tile_master not in macros:
@@ -470,7 +561,7 @@ def check_cluster(args, macros, faults):
     for side, found in edges.items():
         if len(found) != 1:
             faults.append(f"cluster: the outline has {len(found)} {side} edges, wanted one")
-            return f"cluster {len(tiles)} tiles, outline unread"
+            return f"cluster {len(tiles)} tiles at {utilization:.2f}%, outline unread"
     edges = {side: found[0] for side, found in edges.items()}
     clock = setting(settings, "clock_port", folder)
     groups = [(side, port_matcher(setting(settings, f"{side}_ports", folder))) for side in ("west", "south", "north")]
@@ -502,7 +593,7 @@ def check_cluster(args, macros, faults):
             if net not in supplies:
                 faults.append(f"cluster: net {net} on {layer}, which carries only {' '.join(supplies)}")
     channels = f"channels {min(gaps):.3f} to {max(gaps):.3f} um" if gaps else "no channels"
-    return f"cluster {len(tiles)} tiles, {channels}, {pins} pins"
+    return f"cluster {len(tiles)} tiles at {utilization:.2f}%, {channels}, {pins} pins"
 
 
 def check_notch(design, notch, faults):
@@ -519,6 +610,111 @@ def check_notch(design, notch, faults):
             faults.append(f"cluster: pin {name} stands in the notch")
 
 
+# outlines, pins and tile slots held to a release
+
+def level_view(design, tile_master=None):
+    view = {"design": design.design, "die_area": [list(point) for point in design.die_points],
+            "pins": {name: [list(shape) for shape in sorted(shapes)] if shapes else None
+                     for name, shapes in sorted(design.pin_shapes.items())}}
+    if tile_master:
+        view["tiles"] = {name: [x, y, orient] if status != "UNPLACED" else None
+                         for name, (master, status, x, y, orient) in sorted(design.components.items())
+                         if master == tile_master}
+    return view
+
+
+def read_reference(path):
+    try:
+        reference = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise CannotRun(f"{path}: {error}")
+    try:
+        for level, parts in (("tile", ("die_area", "pins")), ("cluster", ("die_area", "pins", "tiles"))):
+            for part in parts:
+                if not isinstance(reference[level][part], (list, dict)) or not reference[level][part]:
+                    raise CannotRun(f"{path}: {level} {part} is empty")
+        release = reference["release"]
+    except (KeyError, TypeError) as error:
+        raise CannotRun(f"{path}: no {error} in the reference")
+    return release, reference
+
+
+def outline_key(points):
+    points = [(round(x, 4), round(y, 4)) for x, y in points]
+    if len(points) == 2:
+        (x1, y1), (x2, y2) = points
+        points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    area = sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))
+    if area < 0:
+        points.reverse()
+    first = points.index(min(points))
+    return points[first:] + points[:first]
+
+
+def item_key(item):
+    return tuple(round(value, 4) if isinstance(value, float) else value for value in item)
+
+
+def item_text(item):
+    words = [f"{value:.3f}" if isinstance(value, float) else str(value) for value in item]
+    if len(words) > 2 and isinstance(item[0], str) and not isinstance(item[1], str):
+        return f"{words[0]} ({' '.join(words[1:])})"
+    return f"({' '.join(words[:-1])}) {words[-1]}" if isinstance(item[-1], str) else f"({' '.join(words)})"
+
+
+def compare_items(kind, name, now, then, level, release, faults):
+    if then is None and now is None:
+        return
+    if then is None or now is None:
+        state = "not placed" if now is None else "placed"
+        faults.append(f"{level}: {kind} {name} is {state}, unlike {release}")
+        return
+    now_keys = sorted(item_key(item) for item in now)
+    then_keys = sorted(item_key(item) for item in then)
+    if now_keys == then_keys:
+        return
+    if len(now_keys) == len(then_keys) == 1:
+        faults.append(f"{level}: {kind} {name} is {item_text(now[0])}, {release} has {item_text(then[0])}")
+        return
+    added = [key for key in now_keys if key not in then_keys]
+    lost = [key for key in then_keys if key not in now_keys]
+    parts = [f"{len(now_keys)} shapes against {len(then_keys)}"]
+    if added:
+        parts.append(f"{len(added)} new, first {item_text(added[0])}")
+    if lost:
+        parts.append(f"{len(lost)} gone, first {item_text(lost[0])}")
+    faults.append(f"{level}: {kind} {name} differs from {release}: {', '.join(parts)}")
+
+
+def compare_level(now, then, level, release, faults):
+    if outline_key(now["die_area"]) != outline_key(then["die_area"]):
+        faults.append(f"{level}: die area {' '.join(item_text(point) for point in now['die_area'])}, {release} has "
+                      f"{' '.join(item_text(point) for point in then['die_area'])}")
+    parts = [("pin", "pins")] + ([("tile", "tiles")] if "tiles" in then else [])
+    for kind, part in parts:
+        for name in sorted(set(then[part]) - set(now[part])):
+            faults.append(f"{level}: {kind} {name} of {release} is missing")
+        for name in sorted(set(now[part]) - set(then[part])):
+            faults.append(f"{level}: {kind} {name} is not in {release}")
+        for name in sorted(set(now[part]) & set(then[part])):
+            if kind == "tile":
+                now_item = [now[part][name]] if now[part][name] else None
+                then_item = [then[part][name]] if then[part][name] else None
+                compare_items(kind, name, now_item, then_item, level, release, faults)
+            else:
+                compare_items(kind, name, now[part][name], then[part][name], level, release, faults)
+
+
+def check_reference(args, tile_master, faults):
+    release, reference = read_reference(args.reference)
+    tile = level_view(read_def(args.tile_def))
+    cluster = level_view(read_def(args.cluster_def), tile_master)
+    compare_level(tile, reference["tile"], "tile", release, faults)
+    compare_level(cluster, reference["cluster"], "cluster", release, faults)
+    return f"held to {release}: tile die and {len(reference['tile']['pins'])} pins, cluster outline, " \
+           f"{len(reference['cluster']['pins'])} pins and {len(reference['cluster']['tiles'])} tiles"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan rules of the tile and the cluster, on placed layouts.")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and tile LEF files")
@@ -528,6 +724,7 @@ def main():
     parser.add_argument("--tile-flow", required=True, help="folder of the tile's flow scripts")
     parser.add_argument("--cluster-def", required=True, help="placed cluster DEF")
     parser.add_argument("--cluster-flow", required=True, help="folder of the cluster's flow scripts")
+    parser.add_argument("--reference", required=True, help="outlines, pins and tile slots of the release, JSON")
     args = parser.parse_args()
 
     faults = []
@@ -535,7 +732,9 @@ def main():
         macros, sites = read_lefs(args.lef)
         cluster_settings, _ = read_flow(args.cluster_flow)
         tile_master = setting(cluster_settings, "tile_master", args.cluster_flow)
-        summaries = [check_tile(args, macros, sites, tile_master, faults), check_cluster(args, macros, faults)]
+        summaries = [check_tile(args, macros, sites, tile_master, faults),
+                     check_cluster(args, macros, sites, faults),
+                     check_reference(args, tile_master, faults)]
     except CannotRun as error:
         print(f"floorplan check cannot run: {error}")
         return 2

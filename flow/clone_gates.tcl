@@ -1,6 +1,6 @@
 # Clock gates from synthesis drive their whole register group, up to 208 registers spread over a lane. A gate with
-# more than gate_sinks_most registers is copied, so that each copy drives a compact set and sits among it, with no
-# buffer behind it. Every copy shares the gate's clock, enable and test enable.
+# more than gate_sinks_most registers is copied into the fewest copies of near equal size, so that each drives a
+# compact set and sits among it, with no buffer behind it. Every copy shares the gate's clock, enable and test enable.
 set block [ord::get_db_block]
 
 proc sink_centre {iterm} {
@@ -8,9 +8,10 @@ proc sink_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# halves across the longer side of the set, until each part holds at most most sinks
+# sinks into parts of near equal size, each at most most, by halving the set across its longer side
 proc split_sinks {sinks most} {
-  if {[llength $sinks] <= $most} {
+  set parts [expr {([llength $sinks] + $most - 1) / $most}]
+  if {$parts <= 1} {
     return [list $sinks]
   }
   set xs {}
@@ -30,8 +31,9 @@ proc split_sinks {sinks most} {
   foreach pair [lsort -integer -index 0 $keyed] {
     lappend sorted [lindex $pair 1]
   }
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $most] [split_sinks [lrange $sorted $half end] $most]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {round(double([llength $sorted]) * $low_parts / $parts)}]
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $most] [split_sinks [lrange $sorted $cut end] $most]
 }
 
 set cloned_gates 0

@@ -41,7 +41,7 @@ $(CLUSTER_FLOW_BUILD)/floorplan.odb: $(CLUSTER_FLOW_BUILD)/floorplan.sum
 
 # placement: global placement around the tiles, scan chains, repair and legal placement
 $(CLUSTER_FLOW_BUILD)/place.sum: $(CLUSTER_FLOW_BUILD)/floorplan.odb $(CLUSTER_TILE_LIB_SS) $(CLUSTER_MODE_SDC) \
-    $(CLUSTER_FLOW) flow/scan/stitch.tcl flow/dm_cluster/place.tcl FORCE
+    $(CLUSTER_FLOW) flow/scan/stitch.tcl flow/clone_gates.tcl flow/dm_cluster/place.tcl FORCE
 	$(call content_sum,$(CLUSTER_LAYOUT_SETTINGS))
 
 $(CLUSTER_FLOW_BUILD)/place.odb: $(CLUSTER_FLOW_BUILD)/place.sum

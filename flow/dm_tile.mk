@@ -73,7 +73,7 @@ $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.sum
 
 # placement: global placement, scan chains, repair and legal placement
 $(TILE_BUILD)/place.sum: $(TILE_BUILD)/floorplan.odb $(TILE_SDC) $(TILE_FLOW) flow/scan/stitch.tcl \
-    flow/dm_tile/place.tcl FORCE
+    flow/clone_gates.tcl flow/dm_tile/place.tcl FORCE
 	$(call content_sum,$(TILE_LAYOUT_SETTINGS))
 
 $(TILE_BUILD)/place.odb $(TILE_BUILD)/place.v &: $(TILE_BUILD)/place.sum

@@ -8,7 +8,10 @@ set_kit_dont_use
 set_routing_layers -signal M2-M6 -clock M4-M6
 unset_case_analysis [get_ports scan_en]
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# Gates take 55% of the registers out of the leaves, so the registers left there lie farther apart. Leaf clusters
+# may span 80 um, which saved 21 leaf buffers and about 130 hold buffers (run gating-5).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_max_diameter 80
 set_propagated_clock [all_clocks]
 
 # port budgets follow the tree's mean arrival, so the constraints are read again behind it

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, and again once the
 specification existed. The change to ``LANES`` = 10 with deeper bit buffers had a review of its own,
 independent of its design and working from the requirements and the changed plan only (rows T1 to
-T3). Row T4 was found by lint on the changed RTL. Each row gives a failing case, the fix that was
+T3). Row T4 was found by lint on the changed RTL. Release 1.1, which puts clock gates in place of the
+hold multiplexers, had a review of the same kind against the requirements and its section of the plan
+(rows C1 to C3). Each row gives a failing case, the fix that was
 adopted, and the test or run that covers it. Tests are named by bench and run (``+test=NAME``). A run
 that does not exist yet, or does not pass yet, is listed as open in the README.
 
@@ -154,3 +156,35 @@ that does not exist yet, or does not pass yet, is listed as open in the README.
      - Each tile word is split into four groups (five bits at ``LANES`` = 10), and elaboration stops
        when 2 ``LANES`` does not split into four.
      - the elaboration check and every cluster bench run at ``LANES`` = 10
+   * - C1
+     - The workload run holds reset, ring configuration at 100 MHz and the ramp to full rate, where
+       gated registers idle while ungated ones clock on every cycle. With 10% of the run idle, 40% of
+       full power in release 1.1 against 75% in release 1.0, the averages are 0.940 P and 0.975 P: a
+       3.6% saving that the full-rate load does not have. The drop check then loads 1.25 x 0.94 P, so a
+       tile drop of 0.48% reads for one of 0.51% at the true load.
+     - moderate
+     - Power and the drop's activity are taken over the full-rate window of the workload alone, at both
+       levels, and release 1.0 is measured again over the same window as the baseline. The window's
+       bounds and their reason stand in the sign-off configurations.
+     - runs power-baseline-1 (release 1.0 over the window) and release-1.1 (power and drop of both
+       levels over the same window)
+   * - C2
+     - Eight tiles at 33.0 mW draw 264.0 mW, and the top's own release 1.0 power over the whole run is
+       305.38 - 8 x 34.835 = 26.70 mW, so the cluster reads 290.7 mW against a goal of 290.0 mW. The
+       top's port registers and skid buffers load on nearly every cycle, so nothing supports the 2.6%
+       to 5.4% saving that the top would need.
+     - low
+     - The tile's goal is 5% below release 1.0 over the full-rate window, the top's own power must not
+       rise, and the cluster's goal is their sum. These are goals of the project's sign-off
+       configurations, not locked limits.
+     - the power goals of both levels in run release-1.1
+   * - C3
+     - Gating the 2,080 transmit buffer bits and 1,280 bits of stream state removes about 3,360 hold
+       multiplexers (293 um2) and adds about 100 gates (26 um2), so the 126.09 um tile holds 8,954 um2
+       of cells, 56.3%, and a check that holds utilization to 58% within a tolerance fails on every run
+       with a correct outline.
+     - low
+     - The floorplan check holds both levels to the release 1.0 outlines, pins and tile slots, and
+       reports utilization as a figure that must not exceed 58%.
+     - the floorplan check in CI, seen failing on a moved pin, a changed outline and a moved tile slot
+       (``make test-check-floorplan``)

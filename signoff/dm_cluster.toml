@@ -84,3 +84,16 @@ reason = "held status, stable until acknowledged and copied when u_config.u_snap
 [power]
 from_ns = 1690
 to_ns = 2893
+
+# Release 1.1 power goals over the full-rate window (run power-baseline-1, release 1.0's own layouts). The top's
+# own power, the cluster's less its eight tiles, must not rise above release 1.0's 320.687 - 287.103 =
+# 33.584 mW. The cluster's goal is eight tiles at the tile's goal of 34.09 mW plus the top at that figure:
+# 8 x 34.09 + 33.58 = 306.30 mW.
+[[goal]]
+figure = "top_power_mw"
+value = "power_mw - macro_power_mw"
+max = 33.58
+
+[[goal]]
+figure = "power_mw"
+max = 306.30

@@ -37,3 +37,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 from_ns = 282
 to_ns = 1928
+
+# Release 1.1 power goal: at least 5% below release 1.0 over the same full-rate window. Release 1.0's own
+# layouts, rebuilt from its commit, drew 35.888 mW there (run power-baseline-1), and 0.95 x 35.888 = 34.09 mW.
+[[goal]]
+figure = "power_mw"
+max = 34.09

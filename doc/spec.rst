@@ -457,6 +457,101 @@ and its ``ring_clk`` chain (36). Tile chains are never joined to top chains, and
 ``scan_out`` passes through its clamp. The RTL declares the scan ports, with scan outputs tied low
 until the chains are stitched in layout.
 
+Clock gating
+------------
+
+Release 1.1 gates the clock of every group of four or more register bits that share an enable, at
+both levels and on both clocks. The RTL and its enables are those of release 1.0; synthesis puts a
+kit clock gate (``ICGx1`` to ``ICGx8DC``, the cell that ``dm_clock_gate`` also uses) in place of the
+hold multiplexers of each group. An ``ICGx1`` has the area of about three hold multiplexers, so a
+group of fewer than four bits keeps its multiplexers. Synthesis chooses the groups from the
+workload: it runs the design on the ports of the RTL bench's ``workload`` run and prices power, and
+puts in a gate only where it saves more than it costs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register bits
+     - behind a gate
+     - gated share
+     - enables with a gate
+     - gate cells after layout
+   * - ``dm_tile``
+     - 9,596
+     - 5,274
+     - 55.0%
+     - 70
+     - 240
+   * - ``dm_cluster`` top
+     - 10,553
+     - 4,843
+     - 45.9%
+     - 489
+     - 559, 8 of them the tile gates of ``dm_power_ctrl``
+
+The shares are counted on the final netlists by the clock-gate check. The tile's gated groups are the
+transmit buffers (2,080 bits, one enable a lane, high on 94.5% of the full-rate cycles), the lane
+state and stage registers (2,860 bits, one enable a lane, high on every full-rate cycle), the
+resolvers' pending state (280 bits, high on every other cycle) and the port data registers. The lane
+state's gates save no clock power at full rate, but they take the place of 2,860 hold multiplexers:
+a build that left them their multiplexers drew 1.2 mW more (run gating-4). At the top the gated groups
+are the port queues and skid-buffer entries (4,480 bits, enables high on 20% to 33% of the cycles),
+the bypass's held half word and the configuration and status registers of both clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group without a gate
+     - bits
+     - reason
+   * - tile receive buffers
+     - 3,520
+     - every bit loads its neighbour on a pop or a settled bit of its own group, so no four bits share an
+       enable
+   * - tile resolver held state, receive flush flag
+     - 50
+     - two bits or one bit to an enable
+   * - tile resolver fill and settled counts, transmit fill counts, lane handshakes, ``k`` and ``n``
+     - 750
+     - no enable: they load on every cycle
+   * - top whitening generators
+     - 1,042
+     - enables shared by fewer than four bits, as the register record of synthesis gives them
+   * - top skid-buffer pointers, input words and 640 of their entry bits, credit and word counts
+     - 2,230
+     - enables shared by fewer than four bits, as the register record of synthesis gives them
+   * - top port stages and captured words, bypass stages, skid-buffer levels, configuration copies to
+       the tiles
+     - 2,422
+     - no enable: they load on every cycle
+
+Every register takes a synchronous reset from a reset synchronizer, and synthesis makes the reset a term
+of its gate's enable, so a gated register is reset while its group is disabled. The four-state reset
+simulation checks this. The test enable of every gate is ``scan_en`` of its level (the tile's own port
+inside the tile), so every gate is open in ``scan_shift``. No gate stands in a chain, and the chains
+keep their number and order. In ``shaper_off`` the tile clock stays stopped at the top's gate ahead of
+the tile's gates. The clock-gate check fails on a gate whose test enable does not come from
+``scan_en`` and on a gate in a chain.
+
+A gate's clock pin is reached earlier than its registers by the delay of what lies behind it, and its
+enable loses that delay. Layout therefore copies a gate of more than 24 registers into the fewest
+copies of near equal size, each placed among its registers and driving them with no buffer between,
+and at the top a gate joins its registers' region beside the tile. The clock tree is balanced through
+the gates. Setup and hold at every enable are timed in every mode at both corners with the same
+uncertainty and 5% OCV as every other endpoint, and the clock-tree report gives each gate's
+registers, their spread, the delay behind the gate and its enable slack.
+
+Power and the drop's activity are taken over the full-rate window of the workload run: 282 to
+1,928 ns for the tile and 1,690 to 2,893 ns for the cluster, the windows in which the benches measure
+one amplitude per lane and cycle each way. Reset, ring configuration and the ramp lie before them. The
+project's drop check records the cluster's activity from the first FEC word on, while both FEC ports
+move a word every cycle (1,239 to 3,656 ns), a window that holds the sign-off one.
+Release 1.0's own layouts drew 35.888 mW a tile and 320.687 mW for the cluster over these windows, the
+top's own share 33.584 mW (run power-baseline-1). The goals of release 1.1 are 5% below release 1.0
+for the tile (34.09 mW), the top's own power no higher than release 1.0's (33.58 mW), and their sum
+for the cluster, 8 x 34.09 + 33.58 = 306.30 mW.
+
 Sizes and margins
 -----------------
 

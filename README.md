@@ -20,40 +20,48 @@ configuration at the north end of the west arm, where its pins are. Gates and bu
 repair left without a module name take the unit of the nearest named register along their nets, so the
 counts in the legend are estimates. `make picture-cluster` draws it from the final DEF.
 
-Release 1.0 is commit f9d7958. One `make signoff` and then `make release` from a clean checkout of
-that commit gave SIGNOFF PASS at `dm_tile` and at `dm_cluster` in the plain run and with `--release`,
-and every one of the project's own checks passed (run release-1). Nothing stands in
-`signoff/pending`.
+Release 1.1 puts synthesis-inserted clock gates in place of the hold multiplexers at both levels and in
+both clock domains, with the RTL, the testbench, the outlines, the pins and the bump table of release 1.0.
+It is a power and area recovery and changes no function: the tile draws 5.3% less than release 1.0 over
+the workload's full-rate window, and its LEF and the cluster's outline, pins and bumps are those of
+release 1.0 (run compare-1). Release 1.0 is commit f9d7958 and builds from that commit.
 
 ## Targets and results
 
-Figures come from release-1 (commit f9d7958) unless the run column names another; the run records
-are in [runs/runs.rst](runs/runs.rst).
+Release 1.1's figures come from the runs of its commit (gating-6: the tile's whole sign-off run, the
+cluster's sign-off run of the checks whose figures moved, and every own check); release 1.0's stand
+beside those that moved. Power is taken over the workload's full-rate window at both levels, so release
+1.0's power is its figure over that window (run power-baseline-1). The run records are in
+[runs/runs.rst](runs/runs.rst).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns | tile +42.7 ps, cluster +98.2 ps, flat +35.0 ps | release-1 |
-| hold at FF (and every corner) | not negative | tile +11.5 ps, cluster +9.5 ps, flat +9.5 ps | release-1 |
-| ring clock and scan shift | 10 ns each | met at both levels and flat | release-1 |
-| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file, accepted by sign-off's sdc check | release-1 |
-| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met, input pins registered at the pins | release-1 |
-| tile cells | planned 26,000 at 12 lanes, limit 52,000 (bar 78,000 synthesized) | 67,317 synthesized, 70,075 placed | tile-synth-2, release-1 |
-| top cells | planned 14,000, limit 28,000 (bar 42,000 synthesized) | 31,716 synthesized, 46,175 placed | release-1 |
-| SLVT share | at most 35% | 0% at both levels | release-1 |
-| tile utilization | 58% at the floorplan | 58.0% on 126.09 x 126.09 um | release-1 |
-| tile outline, fixed at RTL freeze | die at most 15,900 um2 | 15,898.7 um2 | release-1 |
-| cluster outline, fixed at RTL freeze | die at most 175,330 um2 (bounding box of the L) | 175,329 um2 in a 414.666 x 422.820 um box | release-1 |
-| channels between tiles | at most 10 um | 8.118 um | release-1 |
-| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | release-1 |
-| static IR drop, tile share | 0.4% at peak power | 0.35% | release-1 |
-| static IR drop, cluster share | 2.0% at peak power | VDD 1.58%, VDD_DM 1.58%, VSS 1.51% | release-1 |
-| static IR drop per rail, both levels, 1.25 x peak power, FF | 3% | VDD 2.43%; VDD_DM 2.57% (cluster 2.09%, tile 0.48%); VSS 2.43% (cluster 1.94%, tile 0.50%) | release-1 |
-| tile outputs without a clamp | zero | zero of 392 | release-1 |
-| isolation simulation of the netlist | no unknown, bypass traffic exact | passes, 400 framer and 600 FEC words | release-1 |
-| scan shift through every chain | passes | all 37 chains, tiles included | release-1 |
-| buffer miss rate | below 1 in 10^17 lane blocks | bound 1 in 10^17.9 (transmit), 10^18.1 (receive) at depths 104 and 176 | tile-synth-2, buffer sizing document |
-| mutants, whole draw | 85% | tile 30 of 30, cluster 26 of 30 | release-1 |
-| mutants, control draw | 70% | tile 18 of 20, cluster 18 of 20 | release-1 |
+| target | specification | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns | tile +52.6 ps, cluster +14.6 ps, flat timing passes | tile +42.7 ps, cluster +98.2 ps, flat +35.0 ps | gating-6, release-1 |
+| hold at FF (and every corner) | not negative | tile +10.4 ps, cluster +9.5 ps, flat timing passes | tile +11.5 ps, cluster +9.5 ps | gating-6, release-1 |
+| ring clock and scan shift | 10 ns each | met at both levels and flat | | gating-6 |
+| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | | gating-6 |
+| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | | gating-6 |
+| clock gating | throughout, every mode | 55.0% of the tile's register bits and 45.9% of the top's behind a gate; every test enable on `scan_en`, no gate in a chain | only the tiles' clocks gated | gating-6 |
+| tile power, full-rate window | goal 34.09 mW (5% below release 1.0) | 33.985 mW | 35.888 mW | gating-6, power-baseline-1 |
+| top's own power, full-rate window | goal 33.58 mW (release 1.0) | 29.728 mW | 33.584 mW | gating-6, power-baseline-1 |
+| cluster power, full-rate window | goal 306.30 mW | 301.61 mW | 320.687 mW | gating-6, power-baseline-1 |
+| tile cells | planned 26,000 at 12 lanes, limit 52,000 (bar 78,000 synthesized) | 63,622 synthesized, 66,776 placed | 67,317 and 70,075 | gating-6, release-1 |
+| top cells | planned 14,000, limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized | 31,716 | gating-6, release-1 |
+| SLVT share | at most 35% | 0% at both levels | | gating-6 |
+| utilization | at most 58% | tile 55.38% at the floorplan, 57.7% routed; cluster 23.09% placed | tile 58.00% at the floorplan | gating-6, release-1 |
+| tile outline and pins | those of release 1.0; die at most 15,900 um2 | unchanged, 15,898.7 um2 | | compare-1 |
+| cluster outline, pins and bumps | those of release 1.0; die at most 175,330 um2 | unchanged, 175,329 um2 | | compare-1 |
+| channels between tiles | at most 10 um | 8.118 um | | gating-6 |
+| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | | gating-6 |
+| static IR drop, tile share, full-rate power | 0.4% at peak power | 0.32% | 0.37% | gating-6, power-baseline-1 |
+| static IR drop per rail, both levels, 1.25 x full-rate power, FF | 3% | VDD 2.10%; VDD_DM 2.41% (cluster 1.97%, tile 0.43%); VSS 2.24% (cluster 1.82%, tile 0.42%) | VDD 2.43%, VDD_DM 2.57%, VSS 2.43% | gating-6, release-1 |
+| tile outputs without a clamp | zero | zero of 392 | | gating-6 |
+| isolation simulation of the netlist | no unknown, bypass traffic exact | passes | | gating-6 |
+| four-state reset | no control output unknown after reset | passes | | gating-6 |
+| scan shift through every chain | passes | all 37 chains, tiles included, in four and two states | | gating-6 |
+| buffer miss rate | below 1 in 10^17 lane blocks | bound 1 in 10^17.9 (transmit), 10^18.1 (receive) at depths 104 and 176 | | buffer sizing document |
+| mutants, whole draw | 85% | tile 30 of 30 | cluster 26 of 30 | gating-6, release-1 |
+| mutants, control draw | 70% | tile 18 of 20 | cluster 18 of 20 | gating-6, release-1 |
 
 ## RTL freeze
 
@@ -76,7 +84,10 @@ signed off.
 | `make gds-tile`, `make gds-cluster` | each level from RTL to GDS, through routing and the ECO stage |
 | `make eco-tile`, `make eco-cluster` | the ECO stage on the routed database: repair on extracted wires, then incremental routing |
 | `make vias-tile`, `make vias-cluster` | routed vias by cut layer with the single-cut share |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on both, the own checks (floorplan, SLVT share, clamps, isolation simulation, four-state reset, scan shift, flat timing and IR drop at 1.25 times power), then the hand-off |
+| `make check-clock-gates`, `make check-clock-tree` | the gated share, test enables and chains on the final netlists; latency, skew and each gate's enable slack at both corners |
+| `make gating-tables` | register groups of each level with their gates, from synthesis |
+| `make compare-release RELEASE_BUILD=...` | the tile's LEF and the cluster's outline, pins and bumps against a build of release 1.0 |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on both, the own checks (floorplan, SLVT share, clamps, isolation simulation, four-state reset, scan shift, flat timing, IR drop at 1.25 times power, clock gates and clock tree), then the hand-off |
 | `make release` | the sign-off command with `--release` on both levels, on the layouts that `make signoff` built; fails unless both give SIGNOFF PASS |
 | `make handoff` | GDS, netlists, SPEF, the tile's LEF and Liberty at three corners, every mode's SDC, UPF, bump table, IR maps with their worst regions and the run records in `build/handoff`, with a manifest |
 
@@ -97,6 +108,18 @@ count, since the layout runs repeat exactly at a fixed count.
 ## Open items
 
 Nothing fails at either level. What stays open, or was not checked:
+
+- Release 1.1 leaves 3,520 receive-buffer bits of each tile without a gate, since every bit has an
+  enable of its own in the frozen RTL, and most of the gated tile registers load on every full-rate
+  cycle, so the tile saves 5.3% and no more. The gates take the place of hold multiplexers, which is
+  where most of the saving lies (runs gating-3 to gating-5).
+- The gated top needs 6,448 hold buffers against release 1.0's 2,018, most of them on scan paths
+  between gated and ungated registers, and its setup slack fell from +98.2 to +14.6 ps. Their power is
+  counted in the figures above.
+- The ECO stage now lets a worst slack fall by up to 1 ps while it stays positive (run gating-2).
+- The project's drop check takes its activity from the window in which both FEC ports move a word every
+  cycle (1,239 to 3,656 ns of the cluster's workload), which holds sign-off's power window (1,690 to
+  2,893 ns) and starts with the first FEC word, three symbols before it.
 
 - The tile is 2.6 times and the top 2.3 times its planned size; the specification gives the measured
   sizes and why.

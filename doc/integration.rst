@@ -514,10 +514,12 @@ Each map shows one rail of one level on the lowest layer of the rail's own wires
 of the die's longer side. The table beside each map divides the die into ten by ten regions and lists
 the 20 regions with the highest bin, with their worst and mean drop and the place of their worst bin. A
 bin's figure is the mean drop over the bin, so the worst bin of a map, and the worst drop of its table,
-read a little below the worst point that the IR check reports for the same rail (run release-1: cluster
-``VDD_DM`` 15.9 mV against 16.1 mV and ``VSS`` 14.2 mV against 14.9 mV). The limit is judged on the
-worst point. The table is made only when the map's worst bin lies between 90% of the analysis's own
-worst drop for that rail and that drop, which ties the two to one run. The figures of a hand-off are
+mostly read a little below the worst point that the IR check reports for the same rail (run release-1:
+cluster ``VDD_DM`` 15.9 mV against 16.1 mV and ``VSS`` 14.2 mV against 14.9 mV). The analysis prints
+its worst point to three significant digits, so a bin can also read up to half of the last digit above
+it (run release-1.1: cluster ``VDD`` 16.245 mV against 16.2 mV). The limit is judged on the worst
+point. The table is made only when the map's worst bin lies between 90% of the analysis's own worst drop
+for that rail and that drop plus that half digit, which ties the two to one run. The figures of a hand-off are
 those of its ``ir/`` folder, and ``ir/dm_cluster.ir_drop.txt`` gives every rail against its shares and
 the limit.
 

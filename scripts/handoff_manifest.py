@@ -2,6 +2,7 @@
 import argparse
 import csv
 import hashlib
+import math
 import os
 import shutil
 import subprocess
@@ -13,7 +14,9 @@ LOG_FOLDER = "logs"
 MANIFEST = "manifest.csv"
 SUMS = "SHA256SUMS"
 # the map's worst bin against the analysis's own worst drop, both in mV
-MAP_TOLERANCE_MV = 0.01
+# The analysis prints its worst drop to three significant digits (1.62e-02 V), so a bin may lie up to half
+# of the last digit above it.
+MAP_SIGNIFICANT_DIGITS = 3
 MAP_LEAST_SHARE = 0.9
 
 
@@ -174,7 +177,8 @@ def region_table(args):
     bins = read_map(args.map)
 
     peak = max(bins, key=lambda item: item[4])
-    if peak[4] > worst_mv + MAP_TOLERANCE_MV or peak[4] < MAP_LEAST_SHARE * worst_mv:
+    tolerance_mv = 0.5 * 10 ** (math.floor(math.log10(worst_mv)) + 1 - MAP_SIGNIFICANT_DIGITS) if worst_mv > 0 else 0.0
+    if peak[4] > worst_mv + tolerance_mv or peak[4] < MAP_LEAST_SHARE * worst_mv:
         print(f"drop regions: the map's worst bin is {peak[4]:.3f} mV, the analysis gives {worst_mv:.3f} mV "
               f"for {args.net}, so {args.map} is not the map of {args.figures}")
         return 1

@@ -492,10 +492,11 @@ puts in a gate only where it saves more than it costs.
 
 The shares are counted on the final netlists by the clock-gate check. The tile's gated groups are the
 transmit buffers (2,080 bits, one enable a lane, high on 94.5% of the full-rate cycles), the lane
-state and stage registers (2,860 bits, one enable a lane, high on every full-rate cycle), the
+state and stage registers (2,720 bits, one enable a lane, high on every full-rate cycle), the
 resolvers' pending state (280 bits, high on every other cycle) and the port data registers. The lane
-state's gates save no clock power at full rate, but they take the place of 2,860 hold multiplexers:
-a build that left them their multiplexers drew 1.2 mW more (run gating-4). At the top the gated groups
+state's gates save no clock power at full rate, but they take the place of 2,720 hold multiplexers:
+a build that left them and the amplitude ports' output registers their multiplexers drew 1.2 mW more
+(run gating-4). At the top the gated groups
 are the port queues and skid-buffer entries (4,480 bits, enables high on 20% to 33% of the cycles),
 the bypass's held half word and the configuration and status registers of both clock domains.
 

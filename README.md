@@ -12,7 +12,7 @@ size, as the specification explains in its section Sizes and margins.
 
 ![final cluster](doc/images/dm_cluster_final.png)
 
-The final cluster after routing and the ECO stage (run release-1), with the top's 46,175 cells
+The final cluster of release 1.1 after routing and the ECO stage (run release-1.1), with the top's 43,450 cells
 coloured by unit: the L with the FEC encoder's interleaver in the northeast notch, the port registers
 and queues beside the framer pins on the west edge and the FEC pins on the south edge, the skid buffers
 in the channels at each tile's ports, the bypass mapper along the south edge, and the ring and
@@ -24,44 +24,52 @@ Release 1.1 puts synthesis-inserted clock gates in place of the hold multiplexer
 both clock domains, with the RTL, the testbench, the outlines, the pins and the bump table of release 1.0.
 It is a power and area recovery and changes no function: the tile draws 5.3% less than release 1.0 over
 the workload's full-rate window, and its LEF and the cluster's outline, pins and bumps are those of
-release 1.0 (run compare-1). Release 1.0 is commit f9d7958 and builds from that commit.
+release 1.0 (run compare-1).
+
+Release 1.1 is commit d8551cd. `make signoff` and then `make release` from a clean checkout of commit
+367f060, with `build/` empty, gave SIGNOFF PASS at `dm_tile` and at `dm_cluster` in the plain run and
+with `--release`, and every one of the project's own checks passed (run release-1.1). The hand-off step
+of that `make signoff` stopped on its drop-map check, whose tolerance was too tight for the analysis's
+three printed digits. Commit d8551cd mends that check and corrects the specification's count of gated
+lane bits; it differs from 367f060 in `scripts/handoff_manifest.py` and two documents only, and
+`make handoff` at d8551cd on the same build wrote the hand-off, whose manifest names d8551cd.
+Release 1.0 is commit f9d7958 and builds from that commit. Nothing stands in `tb/pending` or
+`signoff/pending`.
 
 ## Targets and results
 
-Release 1.1's figures come from the runs of its commit (gating-6: the tile's whole sign-off run, the
-cluster's sign-off run of the checks whose figures moved, and every own check); release 1.0's stand
-beside those that moved. Power is taken over the workload's full-rate window at both levels, so release
+Release 1.1's figures come from run release-1.1; release 1.0's stand beside those that moved. Power is taken over the workload's full-rate window at both levels, so release
 1.0's power is its figure over that window (run power-baseline-1). The run records are in
 [runs/runs.rst](runs/runs.rst).
 
 | target | specification | release 1.1 | release 1.0 | run |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns | tile +52.6 ps, cluster +14.6 ps, flat timing passes | tile +42.7 ps, cluster +98.2 ps, flat +35.0 ps | gating-6, release-1 |
-| hold at FF (and every corner) | not negative | tile +10.4 ps, cluster +9.5 ps, flat timing passes | tile +11.5 ps, cluster +9.5 ps | gating-6, release-1 |
-| ring clock and scan shift | 10 ns each | met at both levels and flat | | gating-6 |
-| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | | gating-6 |
-| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | | gating-6 |
-| clock gating | throughout, every mode | 55.0% of the tile's register bits and 45.9% of the top's behind a gate; every test enable on `scan_en`, no gate in a chain | only the tiles' clocks gated | gating-6 |
-| tile power, full-rate window | goal 34.09 mW (5% below release 1.0) | 33.985 mW | 35.888 mW | gating-6, power-baseline-1 |
-| top's own power, full-rate window | goal 33.58 mW (release 1.0) | 29.728 mW | 33.584 mW | gating-6, power-baseline-1 |
-| cluster power, full-rate window | goal 306.30 mW | 301.61 mW | 320.687 mW | gating-6, power-baseline-1 |
-| tile cells | planned 26,000 at 12 lanes, limit 52,000 (bar 78,000 synthesized) | 63,622 synthesized, 66,776 placed | 67,317 and 70,075 | gating-6, release-1 |
-| top cells | planned 14,000, limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized | 31,716 | gating-6, release-1 |
-| SLVT share | at most 35% | 0% at both levels | | gating-6 |
-| utilization | at most 58% | tile 55.38% at the floorplan, 57.7% routed; cluster 23.09% placed | tile 58.00% at the floorplan | gating-6, release-1 |
+| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns | tile +52.6 ps, cluster +14.6 ps, flat timing passes | tile +42.7 ps, cluster +98.2 ps, flat +35.0 ps | release-1.1, release-1 |
+| hold at FF (and every corner) | not negative | tile +10.4 ps, cluster +9.5 ps, flat timing passes | tile +11.5 ps, cluster +9.5 ps | release-1.1, release-1 |
+| ring clock and scan shift | 10 ns each | met at both levels and flat | | release-1.1 |
+| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | | release-1.1 |
+| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | | release-1.1 |
+| clock gating | throughout, every mode | 55.0% of the tile's register bits and 45.9% of the top's behind a gate; every test enable on `scan_en`, no gate in a chain | only the tiles' clocks gated | release-1.1 |
+| tile power, full-rate window | goal 34.09 mW (5% below release 1.0) | 33.985 mW | 35.888 mW | release-1.1, power-baseline-1 |
+| top's own power, full-rate window | goal 33.58 mW (release 1.0) | 29.728 mW | 33.584 mW | release-1.1, power-baseline-1 |
+| cluster power, full-rate window | goal 306.30 mW | 301.61 mW | 320.687 mW | release-1.1, power-baseline-1 |
+| tile cells | planned 26,000 at 12 lanes, limit 52,000 (bar 78,000 synthesized) | 63,622 synthesized, 66,776 placed | 67,317 and 70,075 | release-1.1, release-1 |
+| top cells | planned 14,000, limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized | 31,716 | release-1.1, release-1 |
+| SLVT share | at most 35% | 0% at both levels | | release-1.1 |
+| utilization | at most 58% | tile 55.38% at the floorplan, 57.7% routed; cluster 23.09% placed | tile 58.00% at the floorplan | release-1.1, release-1 |
 | tile outline and pins | those of release 1.0; die at most 15,900 um2 | unchanged, 15,898.7 um2 | | compare-1 |
 | cluster outline, pins and bumps | those of release 1.0; die at most 175,330 um2 | unchanged, 175,329 um2 | | compare-1 |
-| channels between tiles | at most 10 um | 8.118 um | | gating-6 |
-| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | | gating-6 |
-| static IR drop, tile share, full-rate power | 0.4% at peak power | 0.32% | 0.37% | gating-6, power-baseline-1 |
-| static IR drop per rail, both levels, 1.25 x full-rate power, FF | 3% | VDD 2.10%; VDD_DM 2.41% (cluster 1.97%, tile 0.43%); VSS 2.24% (cluster 1.82%, tile 0.42%) | VDD 2.43%, VDD_DM 2.57%, VSS 2.43% | gating-6, release-1 |
-| tile outputs without a clamp | zero | zero of 392 | | gating-6 |
-| isolation simulation of the netlist | no unknown, bypass traffic exact | passes | | gating-6 |
-| four-state reset | no control output unknown after reset | passes | | gating-6 |
-| scan shift through every chain | passes | all 37 chains, tiles included, in four and two states | | gating-6 |
+| channels between tiles | at most 10 um | 8.118 um | | release-1.1 |
+| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | | release-1.1 |
+| static IR drop, tile share, full-rate power | 0.4% at peak power | 0.32% | 0.37% | release-1.1, power-baseline-1 |
+| static IR drop per rail, both levels, 1.25 x full-rate power, FF | 3% | VDD 2.10%; VDD_DM 2.41% (cluster 1.97%, tile 0.43%); VSS 2.24% (cluster 1.82%, tile 0.42%) | VDD 2.43%, VDD_DM 2.57%, VSS 2.43% | release-1.1, release-1 |
+| tile outputs without a clamp | zero | zero of 392 | | release-1.1 |
+| isolation simulation of the netlist | no unknown, bypass traffic exact | passes | | release-1.1 |
+| four-state reset | no control output unknown after reset | passes | | release-1.1 |
+| scan shift through every chain | passes | all 37 chains, tiles included, in four and two states | | release-1.1 |
 | buffer miss rate | below 1 in 10^17 lane blocks | bound 1 in 10^17.9 (transmit), 10^18.1 (receive) at depths 104 and 176 | | buffer sizing document |
-| mutants, whole draw | 85% | tile 30 of 30 | cluster 26 of 30 | gating-6, release-1 |
-| mutants, control draw | 70% | tile 18 of 20 | cluster 18 of 20 | gating-6, release-1 |
+| mutants, whole draw | 85% | tile 30 of 30, cluster 26 of 30 | tile 30 of 30, cluster 26 of 30 | release-1.1, release-1 |
+| mutants, control draw | 70% | tile 18 of 20, cluster 18 of 20 | tile 18 of 20, cluster 18 of 20 | release-1.1, release-1 |
 
 ## RTL freeze
 

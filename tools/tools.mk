@@ -1,5 +1,7 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
+# the layout tool's own commands and options, behind procedures that the cluster's layout scripts source
+export LAYOUT_HOOKS := tools/layout.tcl
 
 # $(call synthesize,LOG): the synthesis script of tools/, settings from exported variables;
 # the run record makes a constraint that fails end the run too

@@ -25,3 +25,34 @@ test-check-clock-tree: $(TILE_BUILD)/final.def flow/clock_report.tcl
 	@if $(call clock_report,dm_tile,$(TILE_BUILD),$(CLOCK_REPORT_BUILD)/short_period.sdc,SS); then \
 	  echo "clock tree check: passed with the tile at a third of its period"; exit 1; fi
 	@echo "clock tree check: fails as it should with the tile at a third of its period"
+
+# The top's clock tree and hold cells on the final cluster, one session a corner: hold cells (hold repair's
+# buffers, delay cells, lockup latches and other cells that drive scan-in pins alone) sorted by the path that each
+# serves, latency by sink class, the skew over timed register pairs with the tiles' pins and their own insertion
+# delay, and the ten worst setup paths with the hold cells on them. Each session fails above the targets of the
+# specification's section "Top clock tree and scan order": 2,018 hold cells, release 1.0's count, and 40 ps of
+# skew at SS and at FF.
+TREE_HOLD_CELLS_MOST := 2018
+TREE_SKEW_MOST_PS := 40
+TREE_REPORT_SECONDS := 1200
+
+.PHONY: check-top-tree test-check-top-tree
+
+# $(call tree_report,FOLDER,CORNER,HOLD_CELLS_MOST,SKEW_MOST_PS): one session, non-zero when it fails
+tree_report = { REPORT_STAGE=final FLOW_BUILD=$(1) FLOW_SDC=$(CLUSTER_FLOW_SDC) REPORT_CORNER=$(2) \
+  TILE_LIB_$(2)=$(TILE_BUILD)/views/dm_tile_$(2).lib TREE_HOLD_CELLS_MOST=$(3) TREE_SKEW_MOST_PS=$(4) \
+  $(call time_session,flow/tree_report.tcl,$(THREADS),$(TREE_REPORT_SECONDS),$(1)/tree_report_$(2).log) \
+  && grep '^tree_' $(1)/tree_report_$(2).log; } || { grep '^tree_' $(1)/tree_report_$(2).log; \
+  tail -n 2 $(1)/tree_report_$(2).log; false; }
+
+check-top-tree: $(CLUSTER_FLOW_BUILD)/final.def flow/tree_report.tcl
+	$(foreach corner,$(CLOCK_REPORT_CORNERS),$(call tree_report,$(CLUSTER_FLOW_BUILD),$(corner),$(TREE_HOLD_CELLS_MOST),$(TREE_SKEW_MOST_PS)) && ) true
+
+# bad input: the same layout held to one hold cell and 1 ps of skew, each of which it must be seen to exceed
+test-check-top-tree: $(CLUSTER_FLOW_BUILD)/final.def flow/tree_report.tcl
+	@if $(call tree_report,$(CLUSTER_FLOW_BUILD),FF,1,1) > $(CLUSTER_FLOW_BUILD)/tree_report_bad.txt 2>&1; then \
+	  echo "top tree check: passed a layout held to one hold cell and 1 ps of skew"; exit 1; fi
+	@grep -q 'hold cells, more than 1;' $(CLUSTER_FLOW_BUILD)/tree_report_bad.txt && \
+	  grep -q 'skew [0-9.]* ps, more than 1 ps' $(CLUSTER_FLOW_BUILD)/tree_report_bad.txt || \
+	  { tail -n 3 $(CLUSTER_FLOW_BUILD)/tree_report_bad.txt; echo "top tree check: failed, but not on both limits"; exit 1; }
+	@echo "top tree check: fails as it should on hold cells and on skew over their limits"

@@ -131,7 +131,7 @@ handoff: $(filter-out $(IR_BUILD)/%,$(HANDOFF_FILES)) scripts/handoff_manifest.p
 # A failed sign-off stops the run, and an open verdict lists its pending rows. The hand-off comes last, so that it
 # takes the drop maps of this run.
 OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x sim-scan check-flat-timing check-ir \
-  check-clock-gates check-clock-tree
+  check-clock-gates check-clock-tree check-top-tree
 
 signoff: $(HANDOFF_VIEWS)
 	signoff run signoff/dm_tile.toml -j $(THREADS) --out $(BUILD)/signoff/dm_tile

@@ -5,17 +5,18 @@ CLUSTER_MODE_SDC := $(sort $(wildcard constraints/dm_cluster.*.sdc))
 CLUSTER_TILE_LEF ?= $(TILE_BUILD)/views/dm_tile.lef
 CLUSTER_TILE_LIB_SS ?= $(TILE_BUILD)/views/dm_tile_SS.lib
 CLUSTER_TILE_LIB_FF ?= $(TILE_BUILD)/views/dm_tile_FF.lib
-CLUSTER_FLOW := $(sort $(wildcard flow/lib/*.tcl)) flow/dm_cluster/setup.tcl
+CLUSTER_FLOW := $(sort $(wildcard flow/lib/*.tcl)) flow/dm_cluster/setup.tcl $(LAYOUT_HOOKS)
 CLUSTER_THREADS ?= 4
 CLUSTER_LAYOUT_SETTINGS := $(FLAVOURS) $(KIT_DONT_USE)
 PYTHON ?= python3
 
-.PHONY: floorplan-cluster place-cluster clock-cluster route-cluster eco-cluster final-cluster gds-cluster bumps-cluster \
+.PHONY: floorplan-cluster place-cluster clock-cluster route-cluster balance-cluster eco-cluster final-cluster gds-cluster bumps-cluster \
   check-floorplan test-check-floorplan clean-cluster
 floorplan-cluster: $(CLUSTER_FLOW_BUILD)/floorplan.odb
 place-cluster: $(CLUSTER_FLOW_BUILD)/place.odb
 clock-cluster: $(CLUSTER_FLOW_BUILD)/clock.odb
 route-cluster: $(CLUSTER_FLOW_BUILD)/route.odb
+balance-cluster: $(CLUSTER_FLOW_BUILD)/balance.odb
 eco-cluster: $(CLUSTER_FLOW_BUILD)/eco.odb
 final-cluster: $(CLUSTER_FLOW_BUILD)/final.def
 gds-cluster: $(CLUSTER_FLOW_BUILD)/final.gds
@@ -49,7 +50,7 @@ $(CLUSTER_FLOW_BUILD)/place.odb: $(CLUSTER_FLOW_BUILD)/place.sum
 
 # clock tree and timing repair behind it
 $(CLUSTER_FLOW_BUILD)/clock.sum: $(CLUSTER_FLOW_BUILD)/place.odb $(CLUSTER_TILE_LIB_SS) $(CLUSTER_TILE_LIB_FF) \
-    $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/dm_cluster/clock.tcl FORCE
+    $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/scan/restitch.tcl flow/dm_cluster/clock.tcl FORCE
 	$(call content_sum,$(CLUSTER_LAYOUT_SETTINGS))
 
 $(CLUSTER_FLOW_BUILD)/clock.odb: $(CLUSTER_FLOW_BUILD)/clock.sum
@@ -63,8 +64,17 @@ $(CLUSTER_FLOW_BUILD)/route.sum: $(CLUSTER_FLOW_BUILD)/clock.odb $(CLUSTER_TILE_
 $(CLUSTER_FLOW_BUILD)/route.odb: $(CLUSTER_FLOW_BUILD)/route.sum
 	$(call lay_out,flow/dm_cluster/route.tcl,$(CLUSTER_FLOW_BUILD)/route.log)
 
+# leaf balancing on the routed tree, in rounds that are each placed, routed and extracted
+$(CLUSTER_FLOW_BUILD)/balance.sum: $(CLUSTER_FLOW_BUILD)/route.odb $(CLUSTER_TILE_LIB_SS) $(CLUSTER_MODE_SDC) \
+    $(CLUSTER_FLOW) flow/skew.tcl flow/balance_leaves.tcl flow/dm_cluster/balance.tcl FORCE
+	$(call content_sum,$(CLUSTER_LAYOUT_SETTINGS))
+
+$(CLUSTER_FLOW_BUILD)/balance.odb: $(CLUSTER_FLOW_BUILD)/balance.sum
+	$(call lay_out,flow/dm_cluster/balance.tcl,$(CLUSTER_FLOW_BUILD)/balance.log)
+	@grep '^leaf balance: \(round\|worst\)' $(CLUSTER_FLOW_BUILD)/balance.log
+
 # ECO on extracted wires: slew, setup and hold repair, incremental global and detailed route
-$(CLUSTER_FLOW_BUILD)/eco.sum: $(CLUSTER_FLOW_BUILD)/route.odb $(CLUSTER_TILE_LIB_SS) $(CLUSTER_TILE_LIB_FF) \
+$(CLUSTER_FLOW_BUILD)/eco.sum: $(CLUSTER_FLOW_BUILD)/balance.odb $(CLUSTER_TILE_LIB_SS) $(CLUSTER_TILE_LIB_FF) \
     $(CLUSTER_MODE_SDC) $(CLUSTER_FLOW) flow/dm_cluster/eco.tcl FORCE
 	$(call content_sum,$(CLUSTER_LAYOUT_SETTINGS))
 
@@ -141,7 +151,7 @@ floorplan-reference:
 
 clean-cluster:
 	rm -rf $(CLUSTER_FLOW_BUILD)/reports $(CLUSTER_FLOW_BUILD)/bumps.csv \
-	  $(foreach stage,floorplan place clock route eco final, \
+	  $(foreach stage,floorplan place clock route balance eco final, \
 	    $(CLUSTER_FLOW_BUILD)/$(stage).odb $(CLUSTER_FLOW_BUILD)/$(stage).def $(CLUSTER_FLOW_BUILD)/$(stage).sum \
 	    $(CLUSTER_FLOW_BUILD)/$(stage).log) \
 	  $(CLUSTER_FLOW_BUILD)/global_place.odb $(CLUSTER_FLOW_BUILD)/place.v $(CLUSTER_FLOW_BUILD)/global_route.odb \

@@ -137,6 +137,7 @@ set sink_leaf {}
 set sink_arrival {}
 set sink_arrival_min {}
 set tile_pins {}
+set tile_insts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set clock_pin NULL
@@ -165,6 +166,7 @@ foreach inst [$block getInsts] {
     set slew [get_property $pin slew_max_rise]
     set delay [skew_interpolate $insertion $slew]
     dict set tile_pins [inst_name $inst] [list $late $delay]
+    dict set tile_insts [inst_name $inst] $inst
     set late [expr {$late + $delay}]
     set early [expr {$early + $delay}]
     set class tile
@@ -239,6 +241,76 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   puts $channel [format "%-40s %7d %9.1f %9.1f %9.1f" $group $count $low $mean $high]
 }
 close $channel
+
+# where each tile's clock parts from its skid buffers' clocks: the clock nets above a sink, from its leaf to the
+# root, and the latest arrival on the last net that the tile pin shares with the skid buffers' registers
+proc nets_above {net} {
+  set nets [list $net]
+  set seen 0
+  while {[incr seen] < 200} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+
+set channel [open $prefix.tile_branches.txt w]
+puts $channel [format "%-22s %9s %9s %9s %9s" "tile ($corner)" pin_ps parting_ps uncommon_ps skid_regs]
+set worst_uncommon 0.0
+dict for {tile entry} $tile_pins {
+  set pin_net [[[dict get $tile_insts $tile] findITerm clk] getNet]
+  set above [lmap net [nets_above $pin_net] {$net getName}]
+  regexp {g_tile\[([0-9]+)\]} $tile -> index
+  set parting_earliest 1e9
+  set count 0
+  dict for {name class} $sink_class {
+    if {[string first ".g_tile\[$index\].u_skid." $name] < 0} {
+      continue
+    }
+    incr count
+    foreach net [nets_above [$block findNet [dict get $sink_leaf $name]]] {
+      if {[$net getName] in $above} {
+        set arrival [net_arrival $net]
+        set parting_earliest [expr {min($parting_earliest, $arrival)}]
+        break
+      }
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  set pin_arrival [lindex $entry 0]
+  set uncommon [expr {$pin_arrival + [lindex $entry 1] - $parting_earliest}]
+  set worst_uncommon [expr {max($worst_uncommon, $uncommon)}]
+  puts $channel [format "%-22s %9.1f %9.1f %9.1f %9d" $tile $pin_arrival $parting_earliest $uncommon $count]
+}
+close $channel
+puts "tree_$corner: tile_port_uncommon_ps [format %.1f $worst_uncommon]"
 
 # hold cells: hold repair's buffers, delay cells, lockup latches, and any other cell whose loads are scan-in pins
 # alone (a buffer put on a scan hop under another name)

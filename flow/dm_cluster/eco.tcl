@@ -4,7 +4,7 @@ read_kit_libraries {SS FF}
 foreach corner {SS FF} {
   read_liberty -corner $corner [flow_setting TILE_LIB_$corner]
 }
-open_stage route
+open_stage balance
 set_kit_parasitics
 set_kit_dont_use
 
@@ -12,9 +12,6 @@ set_kit_dont_use
 # A timing query ahead of the constraints takes those warnings out of their check.
 report_worst_slack -max
 
-set ::clock_tree_built 1
-read_constraints [flow_setting FLOW_SDC]
-set_propagated_clock [all_clocks]
 
 # layers and adjustments of the route stage, whose blockages over the notch the database keeps
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,18 +25,25 @@ set_global_routing_layer_adjustment M7 0.2
 # extracted wires, with sign-off's rules
 set extraction_rules [flow_setting PLATFORM_DIR]/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+
+# Port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are
+# read; on extracted wires, as sign-off reads them, the pick and its common clock path with the port registers
+# are sign-off's, and port paths are repaired as sign-off times them.
+set ::clock_tree_built 1
+read_constraints [flow_setting FLOW_SDC]
+set_propagated_clock [all_clocks]
 set before [eco_timing]
 report_stage eco_before
-
 # repair on extracted wires
 remove_fillers
 set snapshot [eco_snapshot]
 set locked [eco_lock]
 global_route -start_incremental
+
 repair_design
 repair_timing -setup
 set hold_snapshot [eco_snapshot]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin {*}[hold_repair_options]
 set changes [eco_cell_changes $snapshot]
 set hold_changes [eco_cell_changes $hold_snapshot]
 

@@ -11,9 +11,6 @@ set_kit_parasitics
 # A timing query ahead of the constraints takes those warnings out of their check.
 report_worst_slack -max
 
-set ::clock_tree_built 1
-read_constraints [flow_setting FLOW_SDC]
-set_propagated_clock [all_clocks]
 
 # fill in both threshold flavours, since the placer matches each gap to the implant beside it
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -43,9 +40,12 @@ save_stage final
 write_def [stage_folder]/final.def
 write_verilog [stage_folder]/final.v
 
-# timing on extracted wires
+# timing on extracted wires, the constraints read behind the extraction as sign-off reads them
 extract_parasitics -for_timing -ext_model_file [flow_setting PLATFORM_DIR]/rcx_patterns.rules
 write_spef [stage_folder]/final.spef
+set ::clock_tree_built 1
+read_constraints [flow_setting FLOW_SDC]
+set_propagated_clock [all_clocks]
 report_stage final
 set_case_analysis 0 [get_ports scan_en]
 report_stage final_func

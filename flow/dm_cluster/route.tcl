@@ -12,6 +12,8 @@ set_kit_dont_use
 # A timing query ahead of the constraints takes those warnings out of their check.
 report_worst_slack -max
 
+# the register nearest the mean clock arrival, from which port budgets count, is picked on estimated wires
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints [flow_setting FLOW_SDC]
 set_propagated_clock [all_clocks]
@@ -93,7 +95,7 @@ repair_design -slew_margin $route_slew_margin
 repair_timing -setup
 
 # hold at the tree's margin, and again on extracted wires in the ECO stage
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion

@@ -1,6 +1,7 @@
 foreach library [lsort [glob flow/lib/*.tcl]] {
   source $library
 }
+source [flow_setting LAYOUT_HOOKS]
 
 set design dm_cluster
 set_thread_count [flow_setting THREADS 4]
@@ -82,6 +83,16 @@ set gate_sinks_most 24
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set hold_margin 5
+# The ECO stage holds 10 ps: sign-off's own extraction read one path of release 1.2's first layout 5.3 ps under
+# the ECO stage's 5 ps (run tree-4).
+set eco_hold_margin 10
+# setup slack, ps, that hold repair keeps on the paths it delays
+set hold_setup_margin 55
+# leaf balancing on the routed tree: pairs wider than this at SS are voted on, in at most this many rounds,
+# within the tree's slew aim at SS
+set leaf_balance_limit_ps 35
+set leaf_balance_rounds 40
+set leaf_balance_slew_ps 60
 
 # every full-height M7 supply strap of every tile meets the M8 mesh of its net
 proc check_tile_straps {} {

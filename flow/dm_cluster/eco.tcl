@@ -40,6 +40,31 @@ set snapshot [eco_snapshot]
 set locked [eco_lock]
 global_route -start_incremental
 
+# Hold cells that earlier stages put on paths that now come within the hold repair's setup margin are taken out
+# again, and hold is repaired afresh below, where it keeps that margin.
+set recovered {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_setup_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst ne "" && [regexp {^hold[0-9]+$} [get_name $inst]] && [get_name $inst] ni $recovered} {
+      lappend recovered [get_name $inst]
+    }
+  }
+}
+if {[llength $recovered]} {
+  remove_buffers {*}$recovered
+  # the removed cells leave the locked list
+  set standing {}
+  foreach inst $locked {
+    if {![catch {$inst getName}]} {
+      lappend standing $inst
+    }
+  }
+  set locked $standing
+}
+puts "eco: [llength $recovered] hold cells taken off paths within $hold_setup_margin ps of setup"
 repair_design
 repair_timing -setup
 set hold_snapshot [eco_snapshot]

@@ -43,7 +43,7 @@ $(IR_BUILD)/dm_cluster.v: $(IR_CLUSTER_DEF) $(IR_TILE_LEF) flow/ir_netlist.tcl
 	$(call analyze_grid,flow/ir_netlist.tcl,$(IR_BUILD)/netlist.log)
 
 # The workload runs twice on the netlists. The first run must pass, and it finds the window in which both FEC
-# ports move a word every cycle. The second records the activity of that window alone and ends with it.
+# ports move a word every cycle. The second records the activity of sign-off's power window alone and ends with it.
 IR_BENCH := rtl/dm_pkg.sv tb/dm_ref_pkg.sv tb/dm_cluster_tb.sv tb/dm_ir_window.sv
 IR_SIM_FILES := $(IR_BENCH) $(IR_BUILD)/dm_cluster.v $(IR_TILE_NETLIST) $(CHECK_KIT_MODELS) $(CHECK_FLAVOUR_MODELS)
 IR_TOPS := dm_cluster_tb ir_window
@@ -63,9 +63,25 @@ $(IR_BUILD)/window.txt: $(IR_SIM_FILES)
 	    exit 1; fi; \
 	  echo "$$1 $$2 $$3" > $@; echo "workload window: $$1 to $$2 ps, $$3 cycles"
 
-$(IR_BUILD)/workload.saif: $(IR_BUILD)/window.txt
+# The activity is recorded over sign-off's power window (the [power] section of the cluster's sign-off
+# configuration), which must lie inside the full-rate window of the first run; the second run checks that both
+# ports move a word at every edge of it.
+IR_SIGNOFF_CONFIG := signoff/dm_cluster.toml
+
+$(IR_BUILD)/power_window.txt: $(IR_BUILD)/window.txt $(IR_SIGNOFF_CONFIG)
+	@from=$$(sed -n 's/^from_ns = \([0-9.]*\)$$/\1/p' $(IR_SIGNOFF_CONFIG)); \
+	  to=$$(sed -n 's/^to_ns = \([0-9.]*\)$$/\1/p' $(IR_SIGNOFF_CONFIG)); \
+	  read start end cycles < $(IR_BUILD)/window.txt; \
+	  if [ -z "$$from" ] || [ -z "$$to" ]; then echo "drop check: no [power] window in $(IR_SIGNOFF_CONFIG)"; exit 1; fi; \
+	  from_ps=$$(awk -v t=$$from 'BEGIN { printf "%d", t * 1000 }'); to_ps=$$(awk -v t=$$to 'BEGIN { printf "%d", t * 1000 }'); \
+	  if [ $$from_ps -lt $$start ] || [ $$to_ps -gt $$end ]; then \
+	    echo "drop check: sign-off's window $$from_ps to $$to_ps ps is not inside the full-rate window $$start to $$end ps"; \
+	    exit 1; fi; \
+	  echo "$$from_ps $$to_ps" > $@; echo "drop window: sign-off's $$from_ps to $$to_ps ps, inside $$start to $$end ps"
+
+$(IR_BUILD)/workload.saif: $(IR_BUILD)/power_window.txt
 	@rm -f $@
-	-read start end cycles < $<; \
+	-read start end < $<; \
 	  $(call record_activity,$(IR_TOPS),$(IR_SIM_FILES),+test=workload +window_start_ps=$$start +window_end_ps=$$end,$@,$(IR_SIM_SCOPE),$$start,$(IR_BUILD)/activity.log); \
 	  echo $$? > $(IR_BUILD)/activity.exit
 	@if [ "$$(cat $(IR_BUILD)/activity.exit)" != 0 ] || ! grep -q '^window ends at ' $(IR_BUILD)/activity.log || [ ! -s $@ ]; then \
@@ -83,7 +99,7 @@ $(IR_BUILD)/sources.toml: $(IR_CLUSTER_DEF) $(IR_TILE_LEF) scripts/bump_table.py
 IR_FLOW := flow/ir_drop.tcl $(sort $(wildcard flow/lib/*.tcl))
 IR_CORNER_BUILD := $(IR_BUILD)/$(IR_CORNER)
 IR_TILE_FIGURES := $(IR_CORNER_BUILD)/dm_tile/dm_tile.figures.txt
-window_ns = $$(awk '{ print ($$2 - $$1) / 1000 }' $(IR_BUILD)/window.txt)
+window_ns = $$(awk '{ print ($$2 - $$1) / 1000 }' $(IR_BUILD)/power_window.txt)
 
 $(IR_TILE_FIGURES): private export IR_DESIGN := dm_tile
 $(IR_TILE_FIGURES): private export IR_DEF := $(IR_TILE_DEF)

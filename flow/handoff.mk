@@ -152,7 +152,8 @@ release:
 	  $(call release_level,dm_cluster,-D build=$(BUILD)); \
 	  exit $$status
 
-# drop-in views against a build of release 1.0 (make compare-release RELEASE_BUILD=...)
+# drop-in views against a build folder of an earlier release (make compare-release RELEASE_BUILD=...): the tile's
+# LEF, netlist and DEF, and the cluster's outline, pins, tile slots and bumps
 # The views are compared as they stand in both folders, so the comparison never starts a layout run and a missing
 # view fails.
 COMPARE_BUILD := $(BUILD)/compare_release
@@ -161,14 +162,17 @@ compare_views = $(PYTHON) scripts/compare_views.py \
   --release-def $(RELEASE_BUILD)/dm_cluster/final.def --def $(2) \
   --release-bumps $(RELEASE_BUILD)/dm_cluster/bumps.csv --bumps $(3) \
   $(addprefix --release-handoff-bumps ,$(wildcard $(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv)) \
-  $(addprefix --handoff-bumps ,$(wildcard $(4)))
-need_release_build = $(if $(RELEASE_BUILD),,$(error $@: set RELEASE_BUILD to a build folder of release 1.0))
+  $(addprefix --handoff-bumps ,$(wildcard $(4))) \
+  --release-tile-netlist $(RELEASE_BUILD)/dm_tile/final.v --tile-netlist $(5) \
+  --release-tile-def $(RELEASE_BUILD)/dm_tile/final.def --tile-def $(6)
+need_release_build = $(if $(RELEASE_BUILD),,$(error $@: set RELEASE_BUILD to a build folder of the release compared))
 
 .PHONY: compare-release test-compare-release
 compare-release:
 	$(need_release_build)
 	$(call compare_views,$(TILE_BUILD)/views/dm_tile.lef,$(CLUSTER_FLOW_BUILD)/final.def,\
-	  $(CLUSTER_FLOW_BUILD)/bumps.csv,$(HANDOFF)/dm_cluster/dm_cluster.bumps.csv)
+	  $(CLUSTER_FLOW_BUILD)/bumps.csv,$(HANDOFF)/dm_cluster/dm_cluster.bumps.csv,$(TILE_BUILD)/final.v,\
+	  $(TILE_BUILD)/final.def)
 
 # the release against itself must pass, and a copy of its LEF with the first pin rectangle moved by two M5 tracks
 # must fail on that pin
@@ -176,15 +180,27 @@ test-compare-release:
 	$(need_release_build)
 	@mkdir -p $(COMPARE_BUILD)
 	$(call compare_views,$(RELEASE_BUILD)/dm_tile/views/dm_tile.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
-	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv)
+	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
+	  $(RELEASE_BUILD)/dm_tile/final.v,$(RELEASE_BUILD)/dm_tile/final.def)
 	awk '$$1 == "PIN" { pins = 1 } pins && !moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.096); \
 	  $$4 = sprintf("%.3f", $$4 + 0.096); moved = 1 } { print }' $(RELEASE_BUILD)/dm_tile/views/dm_tile.lef \
 	  > $(COMPARE_BUILD)/dm_tile.moved_pin.lef
 	@if cmp -s $(RELEASE_BUILD)/dm_tile/views/dm_tile.lef $(COMPARE_BUILD)/dm_tile.moved_pin.lef; then \
 	  echo "view comparison: the bad LEF is the release's own"; exit 1; fi
 	@status=0; $(call compare_views,$(COMPARE_BUILD)/dm_tile.moved_pin.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
-	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv) \
+	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
+	  $(RELEASE_BUILD)/dm_tile/final.v,$(RELEASE_BUILD)/dm_tile/final.def) \
 	  > $(COMPARE_BUILD)/moved_pin.log 2>&1 || status=$$?; cat $(COMPARE_BUILD)/moved_pin.log; \
 	  if [ $$status != 1 ] || ! grep -q '^tile LEF: pin .*, the release has ' $(COMPARE_BUILD)/moved_pin.log; then \
 	    echo "view comparison: a moved pin rectangle was not caught"; exit 1; fi
 	@echo "view comparison: the moved pin rectangle was caught"
+	sed '0,/BUFx2_ASAP7_75t_R /s//BUFx3_ASAP7_75t_R /' $(RELEASE_BUILD)/dm_tile/final.v > $(COMPARE_BUILD)/dm_tile.resized.v
+	@if cmp -s $(RELEASE_BUILD)/dm_tile/final.v $(COMPARE_BUILD)/dm_tile.resized.v; then \
+	  echo "view comparison: the bad netlist is the release's own"; exit 1; fi
+	@status=0; $(call compare_views,$(RELEASE_BUILD)/dm_tile/views/dm_tile.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
+	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
+	  $(COMPARE_BUILD)/dm_tile.resized.v,$(RELEASE_BUILD)/dm_tile/final.def) \
+	  > $(COMPARE_BUILD)/resized.log 2>&1 || status=$$?; cat $(COMPARE_BUILD)/resized.log; \
+	  if [ $$status != 1 ] || ! grep -q '^tile netlist: line [0-9]* is ' $(COMPARE_BUILD)/resized.log; then \
+	    echo "view comparison: a resized cell in the tile netlist was not caught"; exit 1; fi
+	@echo "view comparison: the resized cell in the tile netlist was caught"

@@ -371,6 +371,21 @@ def compare_def(comparison, then_path, now_path, master):
     comparison.values(view, f"{master} instances", "instance", then.instances, now.instances)
 
 
+def compare_text(comparison, view, then_path, now_path):
+    """A view that must stay the same file: line by line, the first differing line named."""
+    then = [line for _, line in open_lines(then_path)]
+    now = [line for _, line in open_lines(now_path)]
+    before = len(comparison.faults)
+    for number, (old, new) in enumerate(zip(then, now), 1):
+        if old != new:
+            comparison.faults.append(f"{view}: line {number} is {new.strip()[:80]!r}, the release has "
+                                     f"{old.strip()[:80]!r}")
+            break
+    if len(then) != len(now):
+        comparison.faults.append(f"{view}: {len(now)} lines, the release has {len(then)}")
+    comparison.row(view, "every line", f"{len(then)} lines", f"{len(now)} lines", len(comparison.faults) - before)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Views of a build against the same views of a release.")
     parser.add_argument("--release-lef", required=True, help="tile LEF view of the release")
@@ -381,7 +396,15 @@ def main():
     parser.add_argument("--bumps", required=True, help="bump table of the build, CSV")
     parser.add_argument("--release-handoff-bumps", help="bump assignment in the release's hand-off, CSV")
     parser.add_argument("--handoff-bumps", help="bump assignment in the build's hand-off, CSV")
+    parser.add_argument("--release-tile-netlist", help="final tile netlist of the release, held line by line")
+    parser.add_argument("--tile-netlist", help="final tile netlist of the build")
+    parser.add_argument("--release-tile-def", help="final tile DEF of the release, held line by line")
+    parser.add_argument("--tile-def", help="final tile DEF of the build")
     args = parser.parse_args()
+    for release, build, name in ((args.release_tile_netlist, args.tile_netlist, "tile netlist"),
+                                 (args.release_tile_def, args.tile_def, "tile DEF")):
+        if bool(release) != bool(build):
+            parser.error(f"the {name} needs both the release's and the build's file")
 
     comparison = Comparison()
     try:
@@ -389,6 +412,12 @@ def main():
         if len(masters) != 1:
             raise CannotRun(f"{args.release_lef} and {args.lef} share {len(masters)} macros, wanted one")
         compare_def(comparison, args.release_def, args.layout, masters.pop())
+        for release, build, view in ((args.release_tile_netlist, args.tile_netlist, "tile netlist"),
+                                     (args.release_tile_def, args.tile_def, "tile DEF")):
+            if release:
+                compare_text(comparison, view, release, build)
+            else:
+                comparison.row(view, "not given, not compared", "-", "-", "-")
         release_bumps = read_bumps(args.release_bumps, BUMP_COLUMNS)
         comparison.values("bump table", "bumps (net, centre, pad)", "bump", release_bumps,
                           read_bumps(args.bumps, BUMP_COLUMNS))

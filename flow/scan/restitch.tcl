@@ -286,15 +286,17 @@ foreach {chain clock order} $chains {
   }
 
   # The port is reached through repeaters: the one that stitch.tcl put behind the last flop, where repair kept it,
-  # and the port's buffer. Every flop inverts, so a chain of odd length ends in an odd number of inverters; the
-  # repeater nearest the flop changes between buffer and inverter where the new length asks for it.
+  # and the port's buffer. Only repeaters that drive nothing but the next cell towards the port belong to the
+  # chain's end; the first of them takes the new last flop, and changes between buffer and inverter where the
+  # new length asks for it (every flop inverts, so a chain of odd length ends in an odd number of inverters).
+  # A repeater that also drives other logic is left as it is.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   if {$out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
     error "scan restitch: scan_out\[$chain\] has no net"
   }
   set net [$out_port getNet]
   set ending_cells {}
-  while {1} {
+  while {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1 == 1} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -308,7 +310,7 @@ foreach {chain clock order} $chains {
     set net [[$driver findITerm A] getNet]
   }
   if {![llength $ending_cells]} {
-    error "scan restitch: scan_out\[$chain\] has no repeater behind it"
+    error "scan restitch: scan_out\[$chain\] has no repeater of its own behind it"
   }
   set first [lindex $ending_cells end]
   set inverters 0
@@ -323,7 +325,6 @@ foreach {chain clock order} $chains {
     } else {
       $first swapMaster [$db findMaster $kit_inverter]
     }
-    set inverters [expr {$inverters ^ 1}]
   }
   set ending [expr {[llength $order] % 2 ? "inverter" : "buffer"}]
   set input [$first findITerm A]

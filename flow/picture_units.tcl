@@ -15,11 +15,11 @@ proc is_logic {inst} {
 
 # units by register and module names, each with its highlight group and that group's colour
 set units {
-  {0 green "port registers and queues" {u_bit_dist.u_port* u_amp_dist.u_port* u_bit_merge.u_port* u_amp_merge.u_port*}}
+  {0 green "ports and queues" {u_bit_dist.u_port* u_amp_dist.u_port* u_bit_merge.u_port* u_amp_merge.u_port*}}
   {1 yellow "skid buffers" {u_bit_dist.g_tile* u_amp_dist.g_tile* u_bit_merge.g_tile* u_amp_merge.g_tile*}}
-  {2 cyan "distribution and merge" {u_bit_dist.* u_amp_dist.* u_bit_merge.* u_amp_merge.*}}
-  {3 magenta "bypass mapper" {u_bypass.*}}
-  {4 red "ring and configuration" {u_ring_node.* u_config.* u_config_clk.* u_ring_reset_sync.*}}
+  {2 cyan "distribution, merge" {u_bit_dist.* u_amp_dist.* u_bit_merge.* u_amp_merge.*}}
+  {3 magenta "bypass" {u_bypass.*}}
+  {4 red "ring, configuration" {u_ring_node.* u_config.* u_config_clk.* u_ring_reset_sync.*}}
   {7 #5060ff "clamps, power control" {g_tile*u_clamp* u_power_ctrl.*}}
 }
 set unit [dict create]
@@ -78,12 +78,22 @@ puts "top cells $logic, coloured [dict size $unit]"
 set die [$block getDieArea]
 set right [expr {[$die xMax] / 1000.0}]
 set top [expr {[$die yMax] / 1000.0}]
-set row [expr {$top - 16}]
+# The legend starts at the notch's west edge, the left end of the die's top edge that lies east of the rest.
+set notch_x $right
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set x [[$points get $index] getX]
+  set y [[$points get $index] getY]
+  if {$y == [$die yMax] && $x > [$die xMin]} {
+    set notch_x [expr {min($notch_x, $x / 1000.0)}]
+  }
+}
+set row [expr {$top - 12}]
 foreach entry $units {
   lassign $entry group colour label patterns
   set count [expr {[dict exists $counts $group] ? [dict get $counts $group] : 0}]
   puts "unit $label: $count cells"
-  gui::add_label [expr {$right - 128}] $row "$label ($count)" "left center" $colour 11
+  gui::add_label [expr {$notch_x + 5}] $row "$label ($count)" "left center" $colour 10
   set row [expr {$row - 12}]
 }
 foreach inst [$block getInsts] {
@@ -100,7 +110,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
   lappend display -display_option [list "Layers/[$layer getName]" false]
 }
 # the display stays open after an error, so end here with a failure
-set failed [catch {save_image -resolution $::env(PICTURE_RESOLUTION) -area [list 0 0 $right $top] \
+# a margin round the die, so that the tiles on its east and north edges show their own edges
+set margin 4
+set failed [catch {save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -area [list -$margin -$margin [expr {$right + $margin}] [expr {$top + $margin}]] \
   {*}$display \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \

@@ -14,5 +14,5 @@ doc/images/dm_tile_place.png: $(TILE_BUILD)/place.odb flow/picture.tcl
 doc/images/dm_cluster_final.png: $(CLUSTER_FLOW_BUILD)/final.def flow/picture_units.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_KIT_LEFS) $(CLUSTER_TILE_LEF)" PICTURE_DEF=$(CLUSTER_FLOW_BUILD)/final.def \
-	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.55 timeout 600 openroad -gui -no_init -no_splash flow/picture_units.tcl \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 timeout 600 openroad -gui -no_init -no_splash flow/picture_units.tcl \
 	  > $(CLUSTER_FLOW_BUILD)/picture.log 2>&1

@@ -242,6 +242,48 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 }
 close $channel
 
+# cells of the clock trees: repeaters and gates reached from the clock ports, and their area
+proc tree_cells {net} {
+  set cells {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_repeater_master $master] || [is_gate_master $master]} {
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+set units [$block getDbUnitsPerMicron]
+foreach clock {clk ring_clk} {
+  set repeaters 0
+  set gates 0
+  set area 0.0
+  foreach inst [tree_cells [[$block findBTerm $clock] getNet]] {
+    set master [$inst getMaster]
+    if {[is_gate_master $master]} {
+      incr gates
+    } else {
+      incr repeaters
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+  puts "tree_$corner: tree_cells $clock $repeaters repeaters, $gates gates, [format %.1f $area] um2"
+}
+
 # where each tile's clock parts from its skid buffers' clocks: the clock nets above a sink, from its leaf to the
 # root, and the latest arrival on the last net that the tile pin shares with the skid buffers' registers
 proc nets_above {net} {

@@ -97,3 +97,21 @@ max = 33.58
 [[goal]]
 figure = "power_mw"
 max = 306.30
+
+# Release 1.2 goals, the top's clock tree and scan order, from the plan's table of targets. Setup at SS in every
+# mode at least 4% of the 1.176 ns period, the tile's class of margin: 0.04 x 1.176 = 0.047 ns (release 1.0's top
+# had +0.0982 ns, release 1.1's +0.0146 ns). The top's own power over the full-rate window at most the lower of
+# release 1.0's 33.584 mW and release 1.1's 29.728 mW (run release-1.1), and its cell area at most release 1.1's
+# 7,022.1 um2. Release 1.1's goals above stay.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.047
+
+[[goal]]
+figure = "top_power_1p2_mw"
+value = "power_mw - macro_power_mw"
+max = 29.728
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7022.1

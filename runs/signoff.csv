@@ -2,20 +2,21 @@ name,figure,value
 dm_cluster,bench_cycles,3315
 dm_cluster,bench_rx_amplitudes_per_lane_cycle,1
 dm_cluster,bench_tx_amplitudes_per_lane_cycle,1
-dm_cluster,cell_area_um2,7022.06
+dm_cluster,cell_area_um2,6764.76
 dm_cluster,core_area_um2,175329
 dm_cluster,die_area_um2,175329
 dm_cluster,excepted_endpoints,594
 dm_cluster,exceptions,10
-dm_cluster,hold_slack_ns,0.009493
+dm_cluster,hold_slack_ns,0.005689
 dm_cluster,max_delays_ns,1.176
 dm_cluster,period_ns,1.176
-dm_cluster,power_mw,301.609
-dm_cluster,setup_slack_ns,0.014585
+dm_cluster,power_mw,301.503
+dm_cluster,setup_slack_ns,0.060027
 dm_cluster,synth_cells,26853
 dm_cluster,timed_endpoints,67616
-dm_cluster,top_power_mw,29.7276
-dm_cluster,wire_length_um,585156
+dm_cluster,top_power_1p2_mw,29.6215
+dm_cluster,top_power_mw,29.6215
+dm_cluster,wire_length_um,602073
 dm_tile,bench_cycles,2141
 dm_tile,bench_rx_amplitudes_per_lane_cycle,1
 dm_tile,bench_tx_amplitudes_per_lane_cycle,1

@@ -6,7 +6,9 @@ specification existed. The change to ``LANES`` = 10 with deeper bit buffers had 
 independent of its design and working from the requirements and the changed plan only (rows T1 to
 T3). Row T4 was found by lint on the changed RTL. Release 1.1, which puts clock gates in place of the
 hold multiplexers, had a review of the same kind against the requirements and its section of the plan
-(rows C1 to C3). Each row gives a failing case, the fix that was
+(rows C1 to C3), and so had release 1.2, which rebuilds the top's clock tree and scan order, against
+its section "Top clock tree and scan order (release 1.2)" of the plan (rows H1 to H5). Each row gives a
+failing case, the fix that was
 adopted, and the test or run that covers it. Tests are named by bench and run (``+test=NAME``). A run
 that does not exist yet, or does not pass yet, is listed as open in the README.
 
@@ -188,3 +190,51 @@ that does not exist yet, or does not pass yet, is listed as open in the README.
        reports utilization as a figure that must not exceed 58%.
      - the floorplan check in CI, seen failing on a moved pin, a changed outline and a moved tile slot
        (``make test-check-floorplan``)
+   * - H1
+     - If every top register must trail the tile pins by the tile's own insertion delay, the balanced
+       latency at SS could pass 440 ps, and a 600 ps output budget counted from the clock port would
+       leave no room at SS with 5% OCV. Port budgets count from the mean clock arrival, so they move
+       with the latency; what remains is the derate on the uncommon part of a longer tree.
+     - high as raised, not a fault as stated
+     - The balanced latency at SS is held no higher than the tile pins need and no higher than release
+       1.1's, and the latency of each sink class is reported at both corners. The constraints of every
+       layout stage are read once the wires are estimated or extracted, so that the register nearest the
+       mean, from which port budgets count, is picked on realistic arrivals.
+     - the tree report's latency by sink class and the clock-tree report's latency (``check-top-tree``,
+       ``check-clock-tree``), and the cluster's setup goal, in run release-1.2
+   * - H2
+     - A tile output's launch clock runs through the tile's gate, the tile pin and the tile's own tree,
+       and the capturing skid buffer's through its own gate. With the tile gates in the power control
+       the two paths part near the root, so at FF hold carries 5% of both latencies on about 720 hops,
+       and the tile side cannot take delay.
+     - medium
+     - Each tile's gate is placed beside that tile's ``clk`` pin, and the tile pins' targets take the tile's
+       insertion delay from its SS and FF views. A branch buffer beside each tile that drove the tile gate
+       and its skid buffers' clocks made the tree deeper and wider (run tree-5) and was not kept, so the
+       tile and skid-buffer clocks still part 37 to 170 ps from the root at SS. Open in the README.
+     - the tree report's tile branches and tile-port hold cells, and hold at FF on the tile-port hops,
+       in run release-1.2
+   * - H3
+     - Balancing the ungated registers up to the gated ones lengthens the early branches, which switch twice
+       a cycle, and lockup latches add clock pins, so clock power can rise.
+     - medium
+     - The top's own power goal is the lower of release 1.0's and 1.1's (29.728 mW), a goal of the cluster's
+       sign-off configuration, and the clock-tree cells and clock power are reported beside release 1.1's.
+     - the power goals and the clock power of run release-1.2
+   * - H4
+     - A scan hop that took several buffers can take one lockup latch, which toggles in functional mode like
+       the buffers it replaces, and skew compensation can move into clock buffers.
+     - low to medium
+     - Hold cells are hold repair's buffers, delay cells, lockup latches and every other cell that drives
+       scan-in pins alone, counted against 2,018 by the project's tree report, which fails above it; the
+       clock-tree cells are reported beside release 1.1's.
+     - ``check-top-tree``, seen failing on release 1.1's layout (5,563 hold cells, run tree-1) and in
+       ``make test-check-top-tree``
+   * - H5
+     - The gated port-queue branches stood 120 to 140 ps after the port registers beside them while the
+       reported skew was 71.7 ps, and a tree that repeated the fault would fail nothing.
+     - low to medium
+     - Skew is the worst arrival difference over timed register pairs after common-path removal, tile-port
+       pairs included, at SS and FF, with a target of 40 ps that the project's tree report enforces.
+     - ``check-top-tree``, seen failing on release 1.1's layout (57.8 ps at SS, run tree-1) and in
+       ``make test-check-top-tree``

@@ -417,8 +417,12 @@ Test access
 
 ``scan_en`` is static. It is held at 0 in ``func`` and ``shaper_off`` and at 1 in ``scan_shift``, where
 every chain shifts at 100 MHz. The layout leaves ``scan_en`` free, so that it gets a buffer tree and the
-shift paths get hold repair. Chains are stitched by location after global placement, and tile chains
-are never joined to top chains (Orlop-DM shaping cluster specification, section Test).
+shift paths get hold repair. The tiles' chains are stitched by location after global placement. From
+release 1.2 the top's chains are stitched again once the clock tree is built, ordered by clock-tree leaf
+and then by place, so their flop order differs from release 1.1's while their number, ports, clocks and
+lengths (within one flop per clock) stay; the hand-off's chain reports give the new order. Tile chains
+are never joined to top chains (Orlop-DM shaping cluster specification, sections Test and Top clock tree
+and scan order).
 
 Each tile's ``scan_out[3:0]`` reaches the cluster's ``scan_out`` through the tile's clamp. While
 ``scan_en`` is high the clamps pass and the tile clocks run, whatever the power control holds, so a

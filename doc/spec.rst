@@ -530,8 +530,9 @@ the bypass's held half word and the configuration and status registers of both c
 Every register takes a synchronous reset from a reset synchronizer, and synthesis makes the reset a term
 of its gate's enable, so a gated register is reset while its group is disabled. The four-state reset
 simulation checks this. The test enable of every gate is ``scan_en`` of its level (the tile's own port
-inside the tile), so every gate is open in ``scan_shift``. No gate stands in a chain, and the chains
-keep their number and order. In ``shaper_off`` the tile clock stays stopped at the top's gate ahead of
+inside the tile), so every gate is open in ``scan_shift``. No gate stands in a chain. The tiles' chains
+keep their order; release 1.2 stitches the top's chains again (section "Top clock tree and scan order").
+In ``shaper_off`` the tile clock stays stopped at the top's gate ahead of
 the tile's gates. The clock-gate check fails on a gate whose test enable does not come from
 ``scan_en`` and on a gate in a chain.
 
@@ -545,13 +546,94 @@ registers, their spread, the delay behind the gate and its enable slack.
 
 Power and the drop's activity are taken over the full-rate window of the workload run: 282 to
 1,928 ns for the tile and 1,690 to 2,893 ns for the cluster, the windows in which the benches measure
-one amplitude per lane and cycle each way. Reset, ring configuration and the ramp lie before them. The
-project's drop check records the cluster's activity from the first FEC word on, while both FEC ports
-move a word every cycle (1,239 to 3,656 ns), a window that holds the sign-off one.
+one amplitude per lane and cycle each way. Reset, ring configuration and the ramp lie before them. From
+release 1.2 the project's drop check records the cluster's activity over the same window as sign-off, read
+from the cluster's sign-off configuration; its first run checks that the window lies inside the span in
+which both FEC ports move a word every cycle (1,239 to 3,656 ns), and its second that every clock edge
+of the window is at full rate. Release 1.1's drop check took that whole span.
 Release 1.0's own layouts drew 35.888 mW a tile and 320.687 mW for the cluster over these windows, the
 top's own share 33.584 mW (run power-baseline-1). The goals of release 1.1 are 5% below release 1.0
 for the tile (34.09 mW), the top's own power no higher than release 1.0's (33.58 mW), and their sum
 for the cluster, 8 x 34.09 + 33.58 = 306.30 mW.
+
+Top clock tree and scan order
+-----------------------------
+
+Release 1.2 changes the top's layout alone; the RTL, the tile and the cluster's outline, tile slots,
+pins and bumps are those of release 1.1.
+
+Clock tree. The top has one tree on ``clk``, from the port through the gates to the top's registers and
+the eight tiles' clock pins, and one on ``ring_clk``. The tree builder spends no skew on purpose, and the
+target of each tile's clock pin takes the tile's own insertion delay from its SS and FF timing views
+(about 247 ps at SS and 141 ps at FF), so that the tile's registers and the top's registers beside its
+ports see nearly the same arrival. Each tile's clock gate in the power control stands beside that tile's
+``clk`` pin (about 1.2 um from it). Sinks are clustered by gate and by place by the tree builder. After
+routing, a leaf-balancing stage takes the widest timed register pair at SS, predicts on the routed wires
+what each size of the leaf drivers (or of the two levels above them) on either side would give, takes
+the best size if it narrows the pair, and keeps it only if the rerouted and extracted result narrowed
+it; it ends when no pair is wider than 35 ps or no size helps.
+
+Skew is the worst difference of the latest clock arrivals at one corner over timed register pairs, the
+common part of the two clock paths cancelling, the tiles counted with their pin's arrival plus their own
+insertion delay. Pairs on different clocks, and the clock gates, whose clock pin is reached ahead of
+their registers on purpose and whose enables have their own setup and hold checks, are not counted.
+The target is 40 ps at SS and at FF. The balanced latency at SS is held no higher than the tile pins
+need and no higher than release 1.1's.
+
+Scan order. The top keeps four chains on ``clk`` (32 to 35) and one on ``ring_clk`` (36), on the same
+scan ports. They are stitched again once the tree is built: each clock's tree is walked depth first from
+its port, the registers of a net nearest first from where the walk stands and then its subtrees nearest
+first, and the walk is cut into that clock's chains, whose lengths differ by one flop at most. No chain
+ends on a synchronizer's first stage. Consecutive flops then share all of their clock path but the last
+nets, and a hop that crosses leaves gets at most the hold repair's delay on its own scan-in pin; no
+lockup latch is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - order
+     - ends in
+   * - 32
+     - ``clk``
+     - 2,602
+     - clock-tree leaf, then place
+     - a buffer (even length)
+   * - 33
+     - ``clk``
+     - 2,601
+     - clock-tree leaf, then place
+     - an inverter (odd length)
+   * - 34
+     - ``clk``
+     - 2,602
+     - clock-tree leaf, then place
+     - a buffer
+   * - 35
+     - ``clk``
+     - 2,601
+     - clock-tree leaf, then place
+     - an inverter
+   * - 36
+     - ``ring_clk``
+     - 147
+     - clock-tree leaf, then place
+     - an inverter
+
+The flop order of each chain is written to the cluster's chain report (``reports/scan_chains.order``),
+from which the scan shift simulation takes it.
+
+Hold repair pads only the ends that miss its margin (5 ps, and 10 ps at the ECO stage on extracted
+wires) and keeps 55 ps of setup on the paths it delays. At the ECO stage hold cells that earlier stages
+left on paths now within that setup margin are taken out and hold is repaired afresh. The constraints
+of every layout stage are read once the wires are estimated or extracted, so that the register nearest
+the mean clock arrival, from which the port budgets count, is picked on realistic arrivals.
+
+Hold cells are hold repair's buffers, delay cells, lockup latches and every other cell that drives
+scan-in pins alone; the project's tree report counts them against a target of 2,018 (release 1.0's
+count) and sorts each by the path it serves.
 
 Sizes and margins
 -----------------

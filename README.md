@@ -12,64 +12,66 @@ size, as the specification explains in its section Sizes and margins.
 
 ![final cluster](doc/images/dm_cluster_final.png)
 
-The final cluster of release 1.1 after routing and the ECO stage (run release-1.1), with the top's 43,450 cells
-coloured by unit: the L with the FEC encoder's interleaver in the northeast notch, the port registers
-and queues beside the framer pins on the west edge and the FEC pins on the south edge, the skid buffers
-in the channels at each tile's ports, the bypass mapper along the south edge, and the ring and
-configuration at the north end of the west arm, where its pins are. Gates and buffers that synthesis and
-repair left without a module name take the unit of the nearest named register along their nets, so the
-counts in the legend are estimates. `make picture-cluster` draws it from the final DEF.
+The final cluster of release 1.2 after routing, leaf balancing and the ECO stage (run tree-6), with the
+whole die and the top's 39,447 cells coloured by unit: the L with the FEC encoder's interleaver in the
+northeast notch, the port registers and queues beside the framer pins on the west edge and the FEC pins on
+the south edge, the skid buffers in the channels at each tile's ports, the bypass mapper along the south
+edge, and the ring and configuration at the north end of the west arm, where its pins are. Gates and
+buffers that synthesis and repair left without a module name take the unit of the nearest named register
+along their nets, so the counts in the legend are estimates. `make picture-cluster` draws it from the
+final DEF.
 
-Release 1.1 puts synthesis-inserted clock gates in place of the hold multiplexers at both levels and in
-both clock domains, with the RTL, the testbench, the outlines, the pins and the bump table of release 1.0.
-It is a power and area recovery and changes no function: the tile draws 5.3% less than release 1.0 over
-the workload's full-rate window, and its LEF and the cluster's outline, pins and bumps are those of
-release 1.0 (run compare-1).
+Release 1.2 rebuilds the top's clock tree and scan order, with the RTL, the testbench, the tile and the
+cluster's outline, pins and bumps of release 1.1. The top's tree now spends no skew on purpose, each
+tile's clock gate stands beside the tile's clock pin, a balance stage evens out the routed leaves, the
+top's chains are stitched again by clock-tree leaf, and hold repair pads only the ends that miss. The top
+needs 921 hold cells against release 1.1's 5,563, its skew over timed register pairs is 34.1 ps at SS
+and 23.6 ps at FF against 57.8 and 33.9 ps, and its setup slack as sign-off reads it is +60.0 ps against
++14.6 ps. The tile's LEF, netlist and DEF are release 1.1's line for line (run compare-2).
 
-Release 1.1 is commit d8551cd. `make signoff` and then `make release` from a clean checkout of commit
-367f060, with `build/` empty, gave SIGNOFF PASS at `dm_tile` and at `dm_cluster` in the plain run and
-with `--release`, and every one of the project's own checks passed (run release-1.1). The hand-off step
-of that `make signoff` stopped on its drop-map check, whose tolerance was too tight for the analysis's
-three printed digits. Commit d8551cd mends that check and corrects the specification's count of gated
-lane bits; it differs from 367f060 in `scripts/handoff_manifest.py` and two documents only, and
-`make handoff` at d8551cd on the same build wrote the hand-off, whose manifest names d8551cd.
-Release 1.0 is commit f9d7958 and builds from that commit. Nothing stands in `tb/pending` or
-`signoff/pending`.
+Release 1.2's figures below are those of this commit's layout. Its `make signoff` and `make release` from
+a clean checkout are recorded in run release-1.2.
+Releases 1.1 and 1.0 are commits d8551cd and f9d7958 and each builds from its own commit.
 
 ## Targets and results
 
-Release 1.1's figures come from run release-1.1; release 1.0's stand beside those that moved. Power is taken over the workload's full-rate window at both levels, so release
-1.0's power is its figure over that window (run power-baseline-1). The run records are in
-[runs/runs.rst](runs/runs.rst).
+Release 1.2's figures come from run tree-6, on the layout that this commit builds; release 1.1's stand beside those that moved. The tile is release 1.1's line for line (run compare-2), so its own figures are those of run release-1.1. Power is taken
+over the workload's full-rate window at both levels. The run records are in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | release 1.1 | release 1.0 | run |
+| target | specification or goal | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns | tile +52.6 ps, cluster +14.6 ps, flat timing passes | tile +42.7 ps, cluster +98.2 ps, flat +35.0 ps | release-1.1, release-1 |
-| hold at FF (and every corner) | not negative | tile +10.4 ps, cluster +9.5 ps, flat timing passes | tile +11.5 ps, cluster +9.5 ps | release-1.1, release-1 |
-| ring clock and scan shift | 10 ns each | met at both levels and flat | | release-1.1 |
-| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | | release-1.1 |
-| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | | release-1.1 |
-| clock gating | throughout, every mode | 55.0% of the tile's register bits and 45.9% of the top's behind a gate; every test enable on `scan_en`, no gate in a chain | only the tiles' clocks gated | release-1.1 |
-| tile power, full-rate window | goal 34.09 mW (5% below release 1.0) | 33.985 mW | 35.888 mW | release-1.1, power-baseline-1 |
-| top's own power, full-rate window | goal 33.58 mW (release 1.0) | 29.728 mW | 33.584 mW | release-1.1, power-baseline-1 |
-| cluster power, full-rate window | goal 306.30 mW | 301.61 mW | 320.687 mW | release-1.1, power-baseline-1 |
-| tile cells | planned 26,000 at 12 lanes, limit 52,000 (bar 78,000 synthesized) | 63,622 synthesized, 66,776 placed | 67,317 and 70,075 | release-1.1, release-1 |
-| top cells | planned 14,000, limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized | 31,716 | release-1.1, release-1 |
-| SLVT share | at most 35% | 0% at both levels | | release-1.1 |
-| utilization | at most 58% | tile 55.38% at the floorplan, 57.7% routed; cluster 23.09% placed | tile 58.00% at the floorplan | release-1.1, release-1 |
-| tile outline and pins | those of release 1.0; die at most 15,900 um2 | unchanged, 15,898.7 um2 | | compare-1 |
-| cluster outline, pins and bumps | those of release 1.0; die at most 175,330 um2 | unchanged, 175,329 um2 | | compare-1 |
-| channels between tiles | at most 10 um | 8.118 um | | release-1.1 |
-| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | | release-1.1 |
-| static IR drop, tile share, full-rate power | 0.4% at peak power | 0.32% | 0.37% | release-1.1, power-baseline-1 |
-| static IR drop per rail, both levels, 1.25 x full-rate power, FF | 3% | VDD 2.10%; VDD_DM 2.41% (cluster 1.97%, tile 0.43%); VSS 2.24% (cluster 1.82%, tile 0.42%) | VDD 2.43%, VDD_DM 2.57%, VSS 2.43% | release-1.1, release-1 |
-| tile outputs without a clamp | zero | zero of 392 | | release-1.1 |
-| isolation simulation of the netlist | no unknown, bypass traffic exact | passes | | release-1.1 |
-| four-state reset | no control output unknown after reset | passes | | release-1.1 |
-| scan shift through every chain | passes | all 37 chains, tiles included, in four and two states | | release-1.1 |
+| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns; release 1.2 goal at the cluster +47 ps | tile +52.6 ps, cluster +60.0 ps, flat timing passes (+43.4 ps) | cluster +14.6 ps | tree-6 |
+| hold at FF (and every corner) | not negative | tile +10.4 ps, cluster +5.7 ps, flat timing passes (+3.2 ps) | cluster +9.5 ps | tree-6 |
+| hold cells at the top (hold buffers, delay cells, lockup latches, other scan-in drivers) | at most 2,018 (release 1.0) | 921 | 5,563 | tree-6, tree-1 |
+| clock skew at the top over timed register pairs, tile pairs included | at most 40 ps at SS and at FF | 34.1 ps at SS, 23.6 ps at FF | 57.8 and 33.9 ps | tree-6, tree-1 |
+| clock latency at the top, SS, registers (tree report) | no higher than release 1.1's | 479.4 to 527.6 (clock-tree report 212.7 to 527.6, with the ring clock) ps | 486.0 to 554.2 ps | tree-6, tree-1 |
+| clock-tree cells at the top, ``clk`` | reported beside release 1.1's | 801 repeaters, 533 gates, 354.6 um2 | 763 repeaters, 533 gates, 348.3 um2 | tree-6, tree-1 |
+| ring clock and scan shift | 10 ns each | met at both levels and flat | | tree-6 |
+| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | | tree-6 |
+| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | | tree-6 |
+| clock gating | throughout, every mode | 55.0% of the tile's register bits and 45.9% of the top's behind a gate; every test enable on `scan_en`, no gate in a chain | | tree-6 |
+| tile power, full-rate window | goal 34.09 mW | 33.985 mW | | release-1.1 |
+| top's own power, full-rate window | goal 29.728 mW (release 1.1), with release 1.1's 33.58 mW | 29.621 mW | 29.728 mW | tree-6 |
+| top's clock power, full-rate window | reported beside release 1.1's | 6.434 mW | 6.251 mW | tree-6 |
+| cluster power, full-rate window | goal 306.30 mW | 301.50 mW | 301.61 mW | tree-6 |
+| top cell area | goal 7,022.1 um2 (release 1.1) | 6,764.8 um2 | 7,022.1 um2 | tree-6 |
+| tile cells | planned 26,000 at 12 lanes, limit 52,000 (bar 78,000 synthesized) | 63,622 synthesized, 66,776 placed | | release-1.1 |
+| top cells | planned 14,000, limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized, 39,447 placed | 43,450 placed | tree-6 |
+| SLVT share | at most 35% | 0% at both levels | | tree-6 |
+| utilization | at most 58% | tile 55.38% at the floorplan; cluster 23.09% placed | | tree-6 |
+| tile LEF, netlist and DEF | those of release 1.1 | equal, line for line | | compare-2 |
+| cluster outline, pins and bumps | those of release 1.1; die at most 175,330 um2 | unchanged, 175,329 um2 | | compare-2 |
+| channels between tiles | at most 10 um | 8.118 um | | tree-6 |
+| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | | tree-6 |
+| static IR drop, tile share, full-rate power | 0.4% at peak power | 0.32% | | release-1.1 |
+| static IR drop per rail, both levels, 1.25 x full-rate power, FF, over sign-off's power window | 3% | VDD 2.38%; VDD_DM 2.42% (cluster 1.99%, tile 0.44%); VSS 2.27% (cluster 1.84%, tile 0.42%) | VDD 2.10%, VDD_DM 2.41%, VSS 2.24% (over 1,239 to 3,656 ns) | tree-6 |
+| tile outputs without a clamp | zero | zero of 392 | | tree-6 |
+| isolation simulation of the netlist | no unknown, bypass traffic exact | passes | | tree-6 |
+| four-state reset | no control output unknown after reset | passes | | tree-6 |
+| scan shift through every chain | passes | all 37 chains, tiles included, in four and two states, with the top's chains in their new order | | tree-6 |
 | buffer miss rate | below 1 in 10^17 lane blocks | bound 1 in 10^17.9 (transmit), 10^18.1 (receive) at depths 104 and 176 | | buffer sizing document |
-| mutants, whole draw | 85% | tile 30 of 30, cluster 26 of 30 | tile 30 of 30, cluster 26 of 30 | release-1.1, release-1 |
-| mutants, control draw | 70% | tile 18 of 20, cluster 18 of 20 | tile 18 of 20, cluster 18 of 20 | release-1.1, release-1 |
+| mutants, whole draw | 85% | tile 30 of 30, cluster 26 of 30 | | tree-6 |
+| mutants, control draw | 70% | tile 18 of 20, cluster 18 of 20 | | tree-6 |
 
 ## RTL freeze
 
@@ -93,9 +95,11 @@ signed off.
 | `make eco-tile`, `make eco-cluster` | the ECO stage on the routed database: repair on extracted wires, then incremental routing |
 | `make vias-tile`, `make vias-cluster` | routed vias by cut layer with the single-cut share |
 | `make check-clock-gates`, `make check-clock-tree` | the gated share, test enables and chains on the final netlists; latency, skew and each gate's enable slack at both corners |
+| `make check-top-tree` | the top's hold cells sorted by the path each serves, latency by sink class, skew over timed register pairs, clock-tree cells and the ten worst setup paths at SS and FF; fails above 2,018 hold cells or 40 ps of skew |
+| `make balance-cluster` | the leaf-balancing stage on the routed top, between routing and the ECO stage |
 | `make gating-tables` | register groups of each level with their gates, from synthesis |
-| `make compare-release RELEASE_BUILD=...` | the tile's LEF and the cluster's outline, pins and bumps against a build of release 1.0 |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on both, the own checks (floorplan, SLVT share, clamps, isolation simulation, four-state reset, scan shift, flat timing, IR drop at 1.25 times power, clock gates and clock tree), then the hand-off |
+| `make compare-release RELEASE_BUILD=...` | the tile's LEF, netlist and DEF and the cluster's outline, pins and bumps against a build folder of an earlier release |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on both, the own checks (floorplan, SLVT share, clamps, isolation simulation, four-state reset, scan shift, flat timing, IR drop at 1.25 times power, clock gates, clock tree and the top's tree report), then the hand-off |
 | `make release` | the sign-off command with `--release` on both levels, on the layouts that `make signoff` built; fails unless both give SIGNOFF PASS |
 | `make handoff` | GDS, netlists, SPEF, the tile's LEF and Liberty at three corners, every mode's SDC, UPF, bump table, IR maps with their worst regions and the run records in `build/handoff`, with a manifest |
 
@@ -121,14 +125,18 @@ Nothing fails at either level. What stays open, or was not checked:
   enable of its own in the frozen RTL, and most of the gated tile registers load on every full-rate
   cycle, so the tile saves 5.3% and no more. The gates take the place of hold multiplexers, which is
   where most of the saving lies (runs gating-3 to gating-5).
-- The gated top needs 6,448 hold buffers against release 1.0's 2,018, most of them on scan paths
-  between gated and ungated registers, and its setup slack fell from +98.2 to +14.6 ps. Their power is
-  counted in the figures above.
 - The ECO stage now lets a worst slack fall by up to 1 ps while it stays positive (run gating-2).
-- The project's drop check takes its activity from the window in which both FEC ports move a word every
-  cycle (1,239 to 3,656 ns of the cluster's workload), which holds sign-off's power window (1,690 to
-  2,893 ns) and starts with the first FEC word, three symbols before it.
-
+- Release 1.2 places each tile's clock gate beside the tile's clock pin, but the tile's clock and its
+  skid buffers' clocks still part 37 to 172 ps from the root at SS, not on one local branch beside the
+  tile as review row H2 asks. A branch buffer beside each tile that took both made the tree deeper and
+  its skew three times wider, and was not kept (run tree-5). The tile-port hops need 5 hold cells.
+- The top's setup slack depends on which register sign-off finds nearest the mean clock arrival, from
+  which the port budgets count: the same layout read +25.8 ps in a session that picked another register
+  (run tree-4). The flat timing check reads +43.4 ps at SS with the tiles' own wires, under the +47 ps goal
+  that sign-off's top-level figure meets. Sign-off's hold at FF is +5.7 ps, against the ECO stage's
+  10 ps margin on its own extraction.
+- No lockup latch is used; a scan hop that crosses leaves takes hold repair's buffer on its own scan-in
+  pin (one cell on all but one of about 125 such hops).
 - The tile is 2.6 times and the top 2.3 times its planned size; the specification gives the measured
   sizes and why.
 - The cluster's mutant survivors 6, 8, 14 and 28 (whole draw) and 101 and 104 (control draw) are not

@@ -626,8 +626,9 @@ The flop order of each chain is written to the cluster's chain report (``reports
 from which the scan shift simulation takes it.
 
 Hold repair pads only the ends that miss its margin (5 ps, and 10 ps at the ECO stage on extracted
-wires) and keeps 55 ps of setup on the paths it delays. At the ECO stage hold cells that earlier stages
-left on paths now within that setup margin are taken out and hold is repaired afresh. The constraints
+wires) and is asked to keep 55 ps of setup on the paths it delays, which alone moved no cell (run
+tree-4). At the ECO stage hold cells that earlier stages left on paths now within that setup margin are
+therefore taken out and hold is repaired afresh. The constraints
 of every layout stage are read once the wires are estimated or extracted, so that the register nearest
 the mean clock arrival, from which the port budgets count, is picked on realistic arrivals.
 

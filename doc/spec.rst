@@ -297,7 +297,11 @@ bits as it owes before it stores any.
 On a receive force pulse each receive stream whose buffer holds no settled bit first releases its
 unsettled run as if no carry came (held none), and the tile then sends one output word. A stream
 that still has no settled bit puts a 0 into that word and owes one bit. It drops as many of its own
-bits as it owes, in position order, before it stores any.
+bits as it owes, in position order, before it stores any. Within the tile the release and the word
+follow the pulse at the exact cycles that section Receive force in the tile gives. The release
+follows within three cycles of the pulse's arrival in the tile at every k and n and at any input
+rate. Receive steps yield to the pending force until the release, and for one or two more cycles
+only where the forced word has to wait for output room.
 
 The pulse reaches every tile, and each tile applies it at its own next output word. A tile that
 runs ahead of ``fr_out`` has by then passed a few more words into its collect buffer, which holds
@@ -307,6 +311,85 @@ otherwise.
 
 Every block still takes and returns exactly k bits, so word alignment and whitening stay in step,
 and only the blocks whose bits were replaced are in error.
+
+Receive timing in the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle c of a tile runs from its rising clock edge c to edge c + 1. A port transfers a word in cycle
+c when valid and ready are both high in that cycle. The tile decides in each cycle, from its
+registers, what its receive part does in the next cycle, and it does so exactly as follows.
+
+* Input register. ``rx_amp`` ends in a register of two places, and ``rx_amp_ready`` is high while
+  the second place is empty. A word transferred in cycle a can be taken by the first stage in cycle
+  a + 1 at the earliest, and words are taken in order.
+* Two stages. A step takes the amplitude word in its first stage (table read and adders) in one
+  cycle and in its second stage (normalization and the carry resolver) in a later cycle, the next one
+  at the earliest. The second stage holds one word. The first stage takes a word in cycle c + 1 when
+  the input register will hold one in c + 1 and the second stage either is empty in c + 1 or steps in
+  c + 1. Words alternate between streams A and B as in section Lanes, streams and words.
+* Room. The second stage steps in cycle c + 1 only when every lane's stream of that step has room
+  for four more bits in cycle c: at most ``RX_DEPTH`` − 4 bits stored, settled or not, and only while
+  no force waits for its release (section Receive force in the tile).
+* Counts. A step in cycle c counts its bits as stored and settled from cycle c + 1 on. A word that
+  enters the output register in cycle c takes one bit of every stream, counted from c + 1.
+* Output words. The output port ``rx_bits`` ends in a register of two places. In cycle c the tile
+  decides that a word enters it in cycle c + 1 when the register has room (its port place is empty
+  or transfers in c, or its second place is empty and no word enters in c) and every stream holds a
+  settled bit that no earlier word takes: one in cycle c, or two if a word enters in cycle c. A word
+  that enters in cycle c + 1 is offered on ``rx_bits`` from cycle c + 2 when the port place is free
+  then, and otherwise behind the word that the port offers.
+
+With the input offered in every cycle and every stream far from full, each word transferred in
+cycle a therefore steps in its second stage in cycle a + 2.
+
+Receive force in the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rx_force`` is taken into a register at the tile's port. Let p be the cycle in which that
+register holds the pulse, which is the cycle after the one in which ``cfg_rx_force`` is high. The
+outcome, counted from p, is exact.
+
+#. Words already decided. Every word decided in cycle p or before (entering the output register in
+   cycle p + 1 or before) leaves first, unchanged and not forced, in order. A word offered on
+   ``rx_bits`` keeps its value until it is transferred. No other word is decided before the forced
+   word.
+#. The release. The release is applied in cycle r = p + 2 if no second stage ran in cycle p + 1, and
+   in r = p + 3 if one did, because that step's carry may still be writing its appended bits in
+   p + 2. It does not wait for output room. Every second stage that ran in cycle p + 1 or before
+   comes before the release, no second stage runs from cycle p + 2 to cycle r, and steps resume from
+   cycle r + 1. The release therefore follows the steps of exactly the amplitude words whose second
+   stage ran by cycle p + 1. With the input offered in every cycle and no step waiting for room,
+   these are the words transferred on ``rx_amp`` up to and including cycle p − 1.
+#. What the release acts on. In cycle r, each stream that holds no settled bit that a word has not
+   already taken by a word decided in cycle p or before releases its unsettled run as if no carry
+   came: U joins S and the held state becomes none. The counts are those of cycle r, after every step
+   up to cycle p + 1 has written its bits.
+#. The forced word. It is the next word decided from cycle r − 1 on: in cycle r − 1 if the output
+   register has room then, so that it enters in cycle r with the release, and otherwise in the first
+   cycle c ≥ r in which the output register has room and no second stage runs. No second stage runs in
+   the cycle after a cycle in which the forced word waits and the output register has room, so once
+   room has come the word is decided in the same or the next cycle while the room lasts. Each stream puts into the forced word the first bit that it stores and that no earlier
+   word took, settled or not, or 0 if it stores none. After the release a stream's first stored bit is
+   settled unless the stream stored no bit at the release and a run has started in it since, in
+   which case the word takes that run's first bit as it stands, and the bit stays as sent whatever
+   carry comes later. A stream that stores no bit owes one and drops its next own bit. The forced word
+   is not decided in the cycle after a second stage, whose carry may still be writing the bits that
+   the word reads.
+#. Second pulses. A pulse registered in any cycle from p to the cycle in which the forced word is
+   decided joins this force: one release and one word in all. A pulse registered later starts a new
+   force.
+#. Enable and reset. A fall of the datapath enable, or a tile reset, clears a pending release and a
+   pending forced word together with the rest of the receive state; no forced word follows.
+
+So the release comes two or three cycles after p, at every k and n and at any input rate. The steps
+yield to the force for one or two cycles up to the release, and, only where the forced word has to
+wait for output room, for one or two more cycles once the room comes. The cluster's force follows ``STALL_LIMIT`` cycles in which no
+FEC word was accepted, so when it reaches a tile that tile's input register has drained, its second
+stage is empty and the release comes at r = p + 2, with the forced word when the output register has
+room. Release 1.2's tile applied the release only when no step ran in the cycle before and output
+room was free, but decided the forced word without it, so a pulse that met a step could send words
+with zeros before the release, one in every cycle with output room until the release came. Release
+1.3 corrects this as a functional change of the tile (section Release 1.3: receive force order).
 
 Datapath enable
 ---------------

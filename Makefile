@@ -65,6 +65,7 @@ endef
 include tools/tools.mk
 include flow/dm_tile.mk
 include flow/dm_cluster.mk
+include flow/eco1.mk
 include flow/pictures.mk
 include flow/checks_scan.mk
 include flow/checks.mk
@@ -133,11 +134,12 @@ check:
 check-model:
 	python3 -m pytest -q -p no:cacheprovider model tests
 
-check-function-tile:
-	signoff run signoff/dm_tile.toml --only $(CI_FUNCTION) -j $(CI_THREADS_TILE) --out $(CI_BUILD)/dm_tile.function
+# the function checks take release 1.3's RTL and benches, the patched copies
+check-function-tile: eco1-sources
+	signoff run signoff/dm_tile_eco1.toml --only $(CI_FUNCTION) -j $(CI_THREADS_TILE) --out $(CI_BUILD)/dm_tile.function
 
-check-function-cluster:
-	signoff run signoff/dm_cluster.toml -D build=$(BUILD) --only $(CI_FUNCTION) -j $(CI_THREADS_CLUSTER) \
+check-function-cluster: eco1-sources
+	signoff run signoff/dm_cluster_eco1.toml -D build=$(BUILD) --only $(CI_FUNCTION) -j $(CI_THREADS_CLUSTER) \
 	  --out $(CI_BUILD)/dm_cluster.function
 
 check-layout:

@@ -39,7 +39,7 @@ ECO_TILE_NETLIST := $(ECO_TILE_BUILD)/synth/dm_tile.v
 .PHONY: eco1-synth-tile
 eco1-synth-tile: $(ECO_TILE_NETLIST)
 
-$(ECO_TILE_BUILD)/synth.sum: $(ECO_COPIES) $(TILE_SDC) $(TILE_ACTIVITY) tools/synth.tcl tools/tools.mk FORCE
+$(ECO_TILE_BUILD)/synth.sum: $(ECO_TILE_RTL) $(TILE_SDC) $(TILE_ACTIVITY) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_sum,$(TILE_SYNTH_SETTINGS))
 
 $(ECO_TILE_NETLIST): export DESIGN := dm_tile
@@ -149,3 +149,19 @@ $(ECO_CLUSTER_BUILD)/final.gds: $(ECO_CLUSTER_BUILD)/gds.sum
 	  -rd cell_gds="$(TILE_CELL_GDS)" -rd macro_gds="$(ECO_TILE_BUILD)/final.gds" \
 	  > $(ECO_CLUSTER_BUILD)/gds.log 2>&1 || { tail -n 20 $(ECO_CLUSTER_BUILD)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_CLUSTER_BUILD)/gds.log
+
+# The new bench test against release 1.2's own RTL, where it must fail on the receive force order: the
+# frozen rtl/ with the patched bench copy. The run passes only when the simulation fails on that check.
+ECO_RELEASED_BUILD := $(ECO_BUILD)/released_rtl
+ECO_RELEASED_FILES = $(TILE_RTL) $(ECO_BUILD)/tb/dm_ref_pkg.sv $(ECO_BUILD)/tb/dm_tile_tb.sv $(ACTIVITY_MODELS)
+
+.PHONY: eco1-test-released-rtl
+eco1-test-released-rtl: $(ECO_COPIES)
+	@mkdir -p $(ECO_RELEASED_BUILD)
+	@$(call simulate,dm_tile_tb,$(ECO_RELEASED_FILES),+test=rxforce_order,$(ECO_RELEASED_BUILD)/rxforce_order.log) || true
+	@if grep -qx 'BENCH PASS' $(ECO_RELEASED_BUILD)/rxforce_order.log; then \
+	  echo "force order test: passed on release 1.2's RTL"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(ECO_RELEASED_BUILD)/rxforce_order.log && \
+	  grep -m 1 '^error: .*receive timing: ' $(ECO_RELEASED_BUILD)/rxforce_order.log || \
+	  { tail -n 5 $(ECO_RELEASED_BUILD)/rxforce_order.log; echo "force order test: did not fail on the receive timing"; exit 1; }
+	@echo "force order test: fails as it should on release 1.2's RTL"

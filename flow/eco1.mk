@@ -165,3 +165,35 @@ eco1-test-released-rtl: $(ECO_COPIES)
 	  grep -m 1 '^error: .*receive timing: ' $(ECO_RELEASED_BUILD)/rxforce_order.log || \
 	  { tail -n 5 $(ECO_RELEASED_BUILD)/rxforce_order.log; echo "force order test: did not fail on the receive timing"; exit 1; }
 	@echo "force order test: fails as it should on release 1.2's RTL"
+
+# The ECO tile's timing views against release 1.2's, corner by corner: every arc within 2 ps, and the arcs of
+# rx_bits_ready, which reaches the changed decode in the same cycle, within 20 ps and listed.
+LIBERTY_TOLERANCE_PS := 2
+LIBERTY_CONE_PINS := rx_bits_ready
+LIBERTY_CONE_TOLERANCE_PS := 20
+compare_liberty = $(PYTHON) scripts/compare_liberty.py \
+  $(foreach corner,$(TILE_CORNERS),--pair $(1)/dm_tile_$(corner).lib $(2)/dm_tile_$(corner).lib) \
+  --tolerance-ps $(LIBERTY_TOLERANCE_PS) $(addprefix --cone-pin ,$(LIBERTY_CONE_PINS)) \
+  --cone-tolerance-ps $(LIBERTY_CONE_TOLERANCE_PS)
+
+.PHONY: compare-liberty-eco1 test-compare-liberty-eco1
+compare-liberty-eco1: $(ECO_TILE_VIEWS)
+	$(call compare_liberty,$(or $(RELEASE_BUILD),$(BUILD))/dm_tile/views,$(ECO_TILE_BUILD)/views)
+
+# bad input: one setup value of cfg_rx_force 3 ps later in a copy of the ECO's SS view
+test-compare-liberty-eco1: $(ECO_TILE_VIEWS)
+	@mkdir -p $(ECO_BUILD)/liberty_test
+	cp $(ECO_TILE_BUILD)/views/dm_tile_TT.lib $(ECO_TILE_BUILD)/views/dm_tile_FF.lib $(ECO_BUILD)/liberty_test/
+	awk '/pin\("cfg_rx_force"\)/ { pin = 1 } pin && /setup_rising/ { setup = 1 } \
+	  setup && !done && match($$0, /values\("[-0-9.]+/) { \
+	    value = substr($$0, RSTART + 8, RLENGTH - 8) + 3; $$0 = substr($$0, 1, RSTART + 7) value substr($$0, RSTART + RLENGTH); \
+	    done = 1 } { print }' \
+	  $(ECO_TILE_BUILD)/views/dm_tile_SS.lib > $(ECO_BUILD)/liberty_test/dm_tile_SS.lib
+	@if cmp -s $(ECO_TILE_BUILD)/views/dm_tile_SS.lib $(ECO_BUILD)/liberty_test/dm_tile_SS.lib; then \
+	  echo "liberty comparison: the bad view is the ECO's own"; exit 1; fi
+	@status=0; $(call compare_liberty,$(ECO_TILE_BUILD)/views,$(ECO_BUILD)/liberty_test) \
+	  > $(ECO_BUILD)/liberty_test/compare.log 2>&1 || status=$$?; \
+	  if [ $$status != 1 ] || ! grep -q '^liberty: cfg_rx_force from clk setup_rising' $(ECO_BUILD)/liberty_test/compare.log; then \
+	    cat $(ECO_BUILD)/liberty_test/compare.log; echo "liberty comparison: the changed arc was not caught"; exit 1; fi
+	@grep '^liberty: ' $(ECO_BUILD)/liberty_test/compare.log
+	@echo "liberty comparison: the changed arc was caught"

@@ -7,9 +7,10 @@ independent of its design and working from the requirements and the changed plan
 T3). Row T4 was found by lint on the changed RTL. Release 1.1, which puts clock gates in place of the
 hold multiplexers, had a review of the same kind against the requirements and its section of the plan
 (rows C1 to C3), and so had release 1.2, which rebuilds the top's clock tree and scan order, against
-its section "Top clock tree and scan order (release 1.2)" of the plan (rows H1 to H5). Each row gives a
-failing case, the fix that was
-adopted, and the test or run that covers it. Tests are named by bench and run (``+test=NAME``). A run
+its section "Top clock tree and scan order (release 1.2)" of the plan (rows H1 to H5). Release 1.3, the
+receive force order as a functional ECO on release 1.2's routed tile, was reviewed the same way against its
+section "Receive force order (release 1.3, a functional ECO)" (rows E1 to E6). Each row gives a failing
+case, the fix that was adopted, and the test or run that covers it. Tests are named by bench and run (``+test=NAME``). A run
 that does not exist yet, or does not pass yet, is listed as open in the README.
 
 .. list-table::
@@ -238,3 +239,66 @@ that does not exist yet, or does not pass yet, is listed as open in the README.
        pairs included, at SS and FF, with a target of 40 ps that the project's tree report enforces.
      - ``check-top-tree``, seen failing on release 1.1's layout (57.8 ps at SS, run tree-1) and in
        ``make test-check-top-tree``
+   * - E1
+     - The tile decides each output word a cycle ahead and holds an offered word under back-pressure, so a
+       rule that no word may come between the pulse and the forced word either fails a correct tile or
+       asks it to rewrite an offered word. A bound on the release is not enough either: one more step
+       before the release can settle a run that an earlier release would have released, so two correct
+       tiles would send different words.
+     - high
+     - The specification states the outcome exactly from the cycle p in which the tile's register holds
+       the pulse: words decided up to p leave first, unchanged, and the release is applied in p + 2, or
+       p + 3 after a step in p + 1, after exactly the steps whose second stage ran by p + 1 (with the input
+       offered in every cycle, the words transferred up to p − 1). The bench's model takes that point
+       from the bench's own record of the port transfers.
+     - the tile bench's ``+test=rxforce_order`` (forces in each cycle around a step, with and without
+       back-pressure, every word checked), which fails on release 1.2's RTL (run force-order-1)
+   * - E2
+     - If the steps yield until the forced word leaves, a tile whose output is full holds its input, and
+       in the cluster a second tile's forced word then needs a framer word that cannot be built: one miss
+       becomes two.
+     - medium
+     - The release does not wait for output room, the steps yield only until the release, and the forced
+       word waits for room alone. While it waits with room, the step of the next cycle yields, so the word
+       is never decided in the cycle after a step (row E4).
+     - ``+test=rxforce_order``'s forces against a full output, which must release and see the steps
+       resume before the word leaves, and the bound from the pulse to the release
+   * - E3
+     - The ECO tile's LEF and most of its Liberty equal release 1.2's, and the top is frozen, so a
+       cluster run that picked up release 1.2's tile views would pass and hand off the unpatched tile.
+     - medium
+     - The cluster's ECO configuration names the views that the tile's ECO run wrote (GDS, netlist,
+       Liberty) and the patched RTL copy, and its level check reads that run's report on the same GDS and
+       RTL. The release comparison holds the tile cell of the cluster's GDS equal to the ECO tile's GDS.
+     - the level check of the cluster's ECO sign-off and ``make compare-release`` in run release-1.3
+   * - E4
+     - With one yielded slot, a carry of stream B in the slot's cycle writes its bits while a control that
+       decides a cycle ahead reads B as empty, releases B's new run and later drops B's carry. A resumed
+       second stage can also fall in the release cycle with no stated order.
+     - high
+     - The release is applied only when no second stage ran in the cycle before, it acts on the buffer
+       counts of its own cycle, after the last step's bits are written, and no second stage runs in the
+       release cycle, so the resumed step follows it. The forced word is never decided in the cycle after
+       a second stage.
+     - ``+test=rxforce_order``'s directed cases with a carry into an empty stream just before and just
+       after the yield, every word checked
+   * - E5
+     - The test varied n only. A released run can hold up to a block's k bits, more than an empty buffer's
+       176 places at the largest k, and runs near that length never occur on whitened data. No reset met a
+       pending force, though the pending force and the forced word are new state.
+     - medium
+     - Directed amplitude sequences build held runs of 8, 176 and k − 1 ones at k = 255 with a force
+       against each, and a tile reset and the enable's fall are applied in each phase of a pending force.
+     - ``+test=rxforce_order``
+   * - E6
+     - Removing one-site fill under the new cells removes tens of fill cells, so a bound of 20 cells and a
+       comparison that allows only the ECO's cells fail a correct ECO. Liberty that must change only
+       where its arcs run through the change checks nothing if no arc does.
+     - low
+     - Fill and tap cells are counted apart: sign-off's frozen figures count logic cells only (10 added,
+       1 removed, none resized or moved), and the release comparison lists the fill that made room. The
+       tile's Liberty arcs must equal release 1.2's within 2 ps. The plan's premise that every tile port is
+       registered at its pin does not hold for ``rx_bits_ready``, which reaches the receive decode in the
+       same cycle, so its setup and hold arcs change with the ECO; they are listed beside the others.
+     - the ECO's frozen figures and goals in the tile's ECO sign-off, and ``make compare-release``, in run
+       release-1.3

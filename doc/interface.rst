@@ -106,7 +106,10 @@ The handshake seen at the pins is the one described under Handshake.
 Tile ports
 ----------
 
-Every tile port is registered next to its pin. The four data buses carry the tile words of
+Every tile output and every data and control input is registered next to its pin. The two ready
+inputs, ``tx_amp_ready`` and ``rx_bits_ready``, also reach the tile's next-state decode in the same
+cycle, as an output register's ready does, so the tile's timing views carry setup and hold arcs on them
+that follow that decode. The four data buses carry the tile words of
 2 ``LANES`` bits. Bit 2 j + s of ``tx_bits_data`` and ``rx_bits_data`` is lane j, stream s. Bits
 [2 j + 1 : 2 j] of ``tx_amp_data`` and ``rx_amp_data`` are lane j's amplitude code.
 
@@ -148,7 +151,9 @@ Every tile port is registered next to its pin. The four data buses carry the til
    * - ``cfg_tx_force``, ``cfg_rx_force``
      - in
      - 1, 1
-     - one-cycle force pulses after a miss
+     - one-cycle force pulses after a miss. The receive force's outcome cycle by cycle is given in the
+       Orlop-DM shaping cluster specification, section Receive force in the tile, and under Requests
+       that meet below
    * - ``stat_rx_overflow``
      - out
      - 1
@@ -279,3 +284,20 @@ Requests that meet
      - the reload after ``rst_n`` goes through the apply handshake, so it loads a consistent set
    * - ``ring_rst_n`` alone
      - the ``clk`` copy and the datapath are unchanged, held registers return to reset values
+   * - ``cfg_rx_force`` at a tile with no receive step in the cycle after the pulse reaches the tile's
+       register (p + 1, p being the cycle in which the register holds it)
+     - the release is applied in p + 2, and the forced word enters the output register with it when the
+       register has room. Words decided up to p leave first, unchanged. This is the case that the
+       cluster presents, since its pulse follows ``STALL_LIMIT`` cycles without an accepted FEC word
+   * - ``cfg_rx_force`` meeting a receive step (second stage in p + 1)
+     - the release waits one cycle, to p + 3, while that step's carry writes its bits, and acts on the
+       buffers with those bits. Steps yield in p + 2 and p + 3 and resume in p + 4
+   * - ``cfg_rx_force`` with ``rx_bits`` back-pressured
+     - the release does not wait for the output. The forced word waits for room in the output
+       register, no other word is decided meanwhile, steps go on, and each cycle in which the word waits
+       with room holds back the next step, so the word never follows a step directly
+   * - a second ``cfg_rx_force`` pulse up to the cycle in which the forced word is decided
+     - joins the pending force: one release and one forced word in all. A later pulse starts a new force
+   * - ``cfg_enable`` falling, or ``rst_n``, with a force pending
+     - the pending release and the pending forced word are cleared with the rest of the receive state,
+       and no forced word follows

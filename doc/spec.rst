@@ -207,8 +207,11 @@ discarded and counted. For every sequence that a matcher produces the overflow e
 happens, and S equals the matcher's k information bits. An amplitude corrupted after the FEC
 decoder changes the bits of its own block only.
 
-The bit buffer of a receive stream holds S followed by U. Only S can be read. U is never longer
-than the buffer, and a carry turns it into settled bits in one cycle.
+The bit buffer of a receive stream holds S followed by U. Only S can be read, and a carry turns U
+into settled bits in one cycle. A run is not bounded by the buffer: a block's unsettled run can hold up
+to k bits, and on a stream that stores more than ``RX_DEPTH`` − 4 bits the steps stop for room, as on
+any full buffer, until words or a force (section Misses) take bits out. The depths are sized so that this
+happens less often than the miss target allows.
 
 Lanes, streams and words
 ------------------------

@@ -1,14 +1,15 @@
-CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks$(SIGNED_SUFFIX)
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT_S ?= 1800
 CHECK_CASES := tests/cases
 PYTHON ?= python3
 
-# the routed layouts where they exist, else the placed ones
+# the routed layouts where they exist, else the placed ones, except for the ECO tile, which is only routed
 CHECK_CLUSTER_NETLIST ?= $(firstword $(wildcard $(CLUSTER_FLOW_BUILD)/final.v) $(CLUSTER_FLOW_BUILD)/place.v)
 CHECK_CLUSTER_DEF ?= $(firstword $(wildcard $(CLUSTER_FLOW_BUILD)/final.def) $(CLUSTER_FLOW_BUILD)/place.def)
-CHECK_TILE_DEF ?= $(firstword $(wildcard $(TILE_BUILD)/final.def) $(TILE_BUILD)/place.def)
-CHECK_TILE_LEF ?= $(CLUSTER_TILE_LEF)
+CHECK_TILE_DEF ?= $(if $(SIGNED_SUFFIX),$(SIGNED_TILE_BUILD)/final.def,$(firstword $(wildcard $(TILE_BUILD)/final.def) \
+  $(TILE_BUILD)/place.def))
+CHECK_TILE_LEF ?= $(SIGNED_TILE_BUILD)/views/dm_tile.lef
 CHECK_CELL_LEFS := $(foreach letter,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(letter)_1x_220121a.lef)
 
 .PHONY: check-clamps check-slvt sim-isolation sim-reset-x test-checks test-sim-isolation test-sim-reset-x
@@ -36,7 +37,7 @@ $(CHECKS_BUILD)/models/asap7_%.v: $(CHECK_KIT_MODELS)
 # isolation: the cluster netlist with unpowered tiles, bypass traffic in both formats while isolated
 ISOLATION_NETLIST ?= $(CHECK_CLUSTER_NETLIST)
 ISOLATION_BUILD ?= $(CHECKS_BUILD)/isolation
-ISOLATION_BENCH := tb/dm_tile_unpowered.sv tb/dm_isolation_tb.sv
+ISOLATION_BENCH := $(SIGNED_ROOT)tb/dm_tile_unpowered.sv $(SIGNED_ROOT)tb/dm_isolation_tb.sv
 ISOLATION_ARGUMENTS ?= +test=isolation +words=200
 
 define isolation_run
@@ -71,18 +72,19 @@ test-sim-isolation: $(ISOLATION_BENCH) $(CHECK_FLAVOUR_MODELS) $(CHECK_CASES)/is
 
 # four states: no control output unknown after the shortest reset, through power-up, shaped traffic and a
 # second reset
-RESET_X_RTL ?= $(CLUSTER_RTL)
+RESET_X_RTL ?= $(if $(SIGNED_SUFFIX),$(SIGNED_CLUSTER_RTL),$(CLUSTER_RTL))
 RESET_X_BUILD ?= $(CHECKS_BUILD)/reset_x
 RESET_X_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+RESET_X_BENCH := $(SIGNED_ROOT)tb/dm_isolation_tb.sv
 
 define reset_x_run
 	@mkdir -p $(1)
-	-$(call simulate,dm_isolation_tb,$(RESET_X_MODELS) $(2) tb/dm_isolation_tb.sv,+test=reset,$(1)/reset.log); \
+	-$(call simulate,dm_isolation_tb,$(RESET_X_MODELS) $(2) $(RESET_X_BENCH),+test=reset,$(1)/reset.log); \
 	  echo $$? > $(1)/reset.exit
 endef
 
 sim-reset-x: THREADS := $(CHECK_THREADS)
-sim-reset-x: tb/dm_isolation_tb.sv
+sim-reset-x: $(RESET_X_BENCH)
 	$(if $(strip $(RESET_X_MODELS)),,$(error checks: no cell models in $(PLATFORM_DIR)/verilog/stdcell))
 	$(call reset_x_run,$(RESET_X_BUILD),$(RESET_X_RTL))
 	@if [ "$$(cat $(RESET_X_BUILD)/reset.exit)" != 0 ] || ! grep -qx 'reset PASS' $(RESET_X_BUILD)/reset.log; then \
@@ -92,14 +94,15 @@ sim-reset-x: tb/dm_isolation_tb.sv
 # bad input: the output port's valid register without its reset. The bench runs to its end and reports the
 # failure in its last line, like the isolation run.
 RESET_X_BAD_BUILD := $(RESET_X_BUILD)/valid_no_reset
+RESET_X_PORT_OUT := $(SIGNED_ROOT)rtl/dm_port_out.sv
 
 test-sim-reset-x: THREADS := $(CHECK_THREADS)
-test-sim-reset-x: tb/dm_isolation_tb.sv $(CHECK_CASES)/reset_x/valid_no_reset.sed
+test-sim-reset-x: $(RESET_X_BENCH) $(CHECK_CASES)/reset_x/valid_no_reset.sed
 	@mkdir -p $(RESET_X_BAD_BUILD)
-	sed -f $(CHECK_CASES)/reset_x/valid_no_reset.sed rtl/dm_port_out.sv > $(RESET_X_BAD_BUILD)/dm_port_out.sv
-	@if cmp -s rtl/dm_port_out.sv $(RESET_X_BAD_BUILD)/dm_port_out.sv; then \
-	  echo "reset simulation: the bad input changed nothing in rtl/dm_port_out.sv"; exit 1; fi
-	$(call reset_x_run,$(RESET_X_BAD_BUILD),$(patsubst rtl/dm_port_out.sv,$(RESET_X_BAD_BUILD)/dm_port_out.sv,$(RESET_X_RTL)))
+	sed -f $(CHECK_CASES)/reset_x/valid_no_reset.sed $(RESET_X_PORT_OUT) > $(RESET_X_BAD_BUILD)/dm_port_out.sv
+	@if cmp -s $(RESET_X_PORT_OUT) $(RESET_X_BAD_BUILD)/dm_port_out.sv; then \
+	  echo "reset simulation: the bad input changed nothing in $(RESET_X_PORT_OUT)"; exit 1; fi
+	$(call reset_x_run,$(RESET_X_BAD_BUILD),$(patsubst $(RESET_X_PORT_OUT),$(RESET_X_BAD_BUILD)/dm_port_out.sv,$(RESET_X_RTL)))
 	@if [ "$$(cat $(RESET_X_BAD_BUILD)/reset.exit)" != 0 ] || grep -qx 'reset PASS' $(RESET_X_BAD_BUILD)/reset.log \
 	    || ! grep -q '^reset FAIL' $(RESET_X_BAD_BUILD)/reset.log \
 	    || ! grep -q 'unknown control output' $(RESET_X_BAD_BUILD)/reset.log; then \

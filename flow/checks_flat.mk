@@ -1,4 +1,4 @@
-FLAT_BUILD ?= $(BUILD)/checks/flat_timing
+FLAT_BUILD ?= $(BUILD)/checks$(SIGNED_SUFFIX)/flat_timing
 FLAT_THREADS ?= 4
 FLAT_TIMEOUT_S ?= 1800
 FLAT_MODES ?= func shaper_off scan_shift
@@ -6,8 +6,8 @@ FLAT_CORNERS ?= SS FF
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
 # routed netlists and extracted parasitics of both levels
-FLAT_TILE_NETLIST ?= $(TILE_BUILD)/final.v
-FLAT_TILE_SPEF ?= $(TILE_BUILD)/final.spef
+FLAT_TILE_NETLIST ?= $(SIGNED_TILE_BUILD)/final.v
+FLAT_TILE_SPEF ?= $(SIGNED_TILE_BUILD)/final.spef
 FLAT_CLUSTER_NETLIST ?= $(CLUSTER_FLOW_BUILD)/final.v
 FLAT_CLUSTER_SPEF ?= $(CLUSTER_FLOW_BUILD)/final.spef
 FLAT_TILES := $(shell sed -n 's/^ *localparam int TILES = \([0-9]*\);.*/\1/p' rtl/dm_pkg.sv)

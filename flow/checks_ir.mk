@@ -1,11 +1,11 @@
-IR_BUILD ?= $(BUILD)/ir
+IR_BUILD ?= $(BUILD)/ir$(SIGNED_SUFFIX)
 IR_THREADS ?= 4
 IR_CLUSTER_DEF ?= $(CLUSTER_FLOW_BUILD)/final.def
-IR_TILE_DEF ?= $(TILE_BUILD)/final.def
-IR_TILE_SPEF ?= $(TILE_BUILD)/final.spef
-IR_TILE_NETLIST ?= $(TILE_BUILD)/final.v
-IR_TILE_LEF ?= $(CLUSTER_TILE_LEF)
-IR_TILE_LIB ?= $(TILE_BUILD)/views/dm_tile_$(IR_CORNER).lib
+IR_TILE_DEF ?= $(SIGNED_TILE_BUILD)/final.def
+IR_TILE_SPEF ?= $(SIGNED_TILE_BUILD)/final.spef
+IR_TILE_NETLIST ?= $(SIGNED_TILE_BUILD)/final.v
+IR_TILE_LEF ?= $(SIGNED_TILE_BUILD)/views/dm_tile.lef
+IR_TILE_LIB ?= $(SIGNED_TILE_BUILD)/views/dm_tile_$(IR_CORNER).lib
 IR_PICTURE_WIDTH ?= 1000
 PYTHON ?= python3
 
@@ -44,7 +44,7 @@ $(IR_BUILD)/dm_cluster.v: $(IR_CLUSTER_DEF) $(IR_TILE_LEF) flow/ir_netlist.tcl
 
 # The workload runs twice on the netlists. The first run must pass, and it finds the window in which both FEC
 # ports move a word every cycle. The second records the activity of sign-off's power window alone and ends with it.
-IR_BENCH := rtl/dm_pkg.sv tb/dm_ref_pkg.sv tb/dm_cluster_tb.sv tb/dm_ir_window.sv
+IR_BENCH := $(addprefix $(SIGNED_ROOT),rtl/dm_pkg.sv tb/dm_ref_pkg.sv tb/dm_cluster_tb.sv tb/dm_ir_window.sv)
 IR_SIM_FILES := $(IR_BENCH) $(IR_BUILD)/dm_cluster.v $(IR_TILE_NETLIST) $(CHECK_KIT_MODELS) $(CHECK_FLAVOUR_MODELS)
 IR_TOPS := dm_cluster_tb ir_window
 IR_SIM_SCOPE := dm_cluster_tb.dut
@@ -65,8 +65,8 @@ $(IR_BUILD)/window.txt: $(IR_SIM_FILES)
 
 # The activity is recorded over sign-off's power window (the [power] section of the cluster's sign-off
 # configuration), which must lie inside the full-rate window of the first run; the second run checks that both
-# ports move a word at every edge of it.
-IR_SIGNOFF_CONFIG := signoff/dm_cluster.toml
+# ports move a word at every edge of it. The ECO's drop check takes the window of the ECO's configuration.
+IR_SIGNOFF_CONFIG := signoff/dm_cluster$(SIGNED_SUFFIX).toml
 
 $(IR_BUILD)/power_window.txt: $(IR_BUILD)/window.txt $(IR_SIGNOFF_CONFIG)
 	@from=$$(sed -n 's/^from_ns = \([0-9.]*\)$$/\1/p' $(IR_SIGNOFF_CONFIG)); \

@@ -1,8 +1,16 @@
-SCAN_SIM_BUILD ?= $(BUILD)/sim_scan
+# The own checks take the signed layouts, release 1.3's ECO tile with the patched sources, unless make's command
+# line gives SIGNED_TILE_BUILD=$(TILE_BUILD), which takes them back to release 1.2's tile, cluster GDS, sources and
+# folders. The ECO's checks write to folders with the suffix below, so that both releases can be checked in one
+# build folder.
+SIGNED_SUFFIX := $(if $(filter $(abspath $(TILE_BUILD)),$(abspath $(SIGNED_TILE_BUILD))),,_eco1)
+SIGNED_ROOT := $(if $(SIGNED_SUFFIX),$(ECO_BUILD)/)
+
+SCAN_SIM_BUILD ?= $(BUILD)/sim_scan$(SIGNED_SUFFIX)
 SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
-SCAN_TILE_NETLIST ?= $(TILE_BUILD)/final.v
+SCAN_TILE_NETLIST ?= $(SIGNED_TILE_BUILD)/final.v
 SCAN_CLUSTER_NETLIST ?= $(firstword $(wildcard $(CLUSTER_FLOW_BUILD)/final.v) $(CLUSTER_FLOW_BUILD)/place.v)
+# the ECO adds no scan flop, so the chains are release 1.2's
 SCAN_TILE_CHAINS ?= $(TILE_BUILD)/reports/scan_chains
 SCAN_CLUSTER_CHAINS ?= $(CLUSTER_FLOW_BUILD)/reports/scan_chains
 SCAN_TILES := $(shell sed -n 's/^ *localparam int TILES = \([0-9]*\);.*/\1/p' rtl/dm_pkg.sv)
@@ -35,7 +43,7 @@ $(SCAN_TABLE): $(SCAN_TILE_CHAINS).txt $(SCAN_TILE_CHAINS).order $(SCAN_CLUSTER_
 	  --tile-netlist $(SCAN_TILE_NETLIST) --cluster-netlist $(SCAN_CLUSTER_NETLIST) --output $@
 
 # $(call scan_runs,TILE_NETLIST,FOLDER): the shift run in four states from x, then in two states from a random start
-SCAN_BENCH := rtl/dm_pkg.sv tb/dm_scan_tb.sv
+SCAN_BENCH := $(SIGNED_ROOT)rtl/dm_pkg.sv $(SIGNED_ROOT)tb/dm_scan_tb.sv
 SCAN_ARGUMENTS := +chains=$(SCAN_TABLE) +seed=$(SCAN_SEED)
 scan_files = $(SCAN_BENCH) $(SCAN_CLUSTER_NETLIST) $(1) $(SCAN_MODELS)
 define scan_runs

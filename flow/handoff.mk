@@ -1,6 +1,6 @@
 # hand-off views of both levels, gathered under one folder for chip integration
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF := $(BUILD)/handoff$(SIGNED_SUFFIX)
+HANDOFF_WORK := $(BUILD)/handoff_work$(SIGNED_SUFFIX)
 HANDOFF_TILE_MODES := func scan_shift
 HANDOFF_CLUSTER_MODES := func shaper_off scan_shift
 HANDOFF_TILE_NETS := VDD VSS
@@ -9,7 +9,7 @@ HANDOFF_REGION_COUNT ?= 20
 # The kit has one set of extraction rules, so each level's single SPEF stands for every library corner.
 HANDOFF_RC_CORNERS := $(subst $() ,/,$(TILE_CORNERS))
 
-.PHONY: handoff signoff release
+.PHONY: handoff signoff signoff-base release release-base
 
 # $(call handoff_row,PATH,SOURCE,TARGET,LOG,CORNERS): one file of the folder, a committed file without target and log
 handoff_row = $(strip $(1))|$(strip $(2))|$(or $(strip $(3)),-)|$(or $(strip $(4)),-)|$(or $(strip $(5)),-)
@@ -21,22 +21,33 @@ $(TILE_BUILD)/reports/scan_chains.txt $(TILE_BUILD)/reports/scan_chains.order: $
 $(CLUSTER_FLOW_BUILD)/reports/scan_chains.txt $(CLUSTER_FLOW_BUILD)/reports/scan_chains.order: \
     $(CLUSTER_FLOW_BUILD)/place.odb ; @test -f $@
 
-# tile
+# $(call signed_target,TARGET,FILE): release 1.2's make target of a signed file, or for the ECO's the file itself
+signed_target = $(if $(SIGNED_SUFFIX),$(2),$(1))
+
+# tile, the signed layout with release 1.2's scan chains, which the ECO leaves as they were
+HANDOFF_TILE_FINISH_LOG := $(SIGNED_TILE_BUILD)/$(if $(SIGNED_SUFFIX),eco,finish).log
 HANDOFF_TILE_ROWS := \
-  $(call handoff_row,dm_tile/dm_tile.gds,$(TILE_BUILD)/final.gds,gds-tile,$(TILE_BUILD)/gds.log) \
-  $(call handoff_row,dm_tile/dm_tile.v,$(TILE_BUILD)/final.v,final-tile,$(TILE_BUILD)/finish.log) \
-  $(call handoff_row,dm_tile/dm_tile.spef,$(TILE_BUILD)/final.spef,final-tile,$(TILE_BUILD)/finish.log,\
-    $(HANDOFF_RC_CORNERS)) \
-  $(call handoff_row,dm_tile/dm_tile.lef,$(TILE_BUILD)/views/dm_tile.lef,views-tile,$(TILE_BUILD)/views_SS.log) \
+  $(call handoff_row,dm_tile/dm_tile.gds,$(SIGNED_TILE_BUILD)/final.gds,\
+    $(call signed_target,gds-tile,$(SIGNED_TILE_BUILD)/final.gds),$(SIGNED_TILE_BUILD)/gds.log) \
+  $(call handoff_row,dm_tile/dm_tile.v,$(SIGNED_TILE_BUILD)/final.v,\
+    $(call signed_target,final-tile,$(SIGNED_TILE_BUILD)/final.v),$(HANDOFF_TILE_FINISH_LOG)) \
+  $(call handoff_row,dm_tile/dm_tile.spef,$(SIGNED_TILE_BUILD)/final.spef,\
+    $(call signed_target,final-tile,$(SIGNED_TILE_BUILD)/final.spef),$(HANDOFF_TILE_FINISH_LOG),$(HANDOFF_RC_CORNERS)) \
+  $(call handoff_row,dm_tile/dm_tile.lef,$(SIGNED_TILE_BUILD)/views/dm_tile.lef,\
+    $(call signed_target,views-tile,$(SIGNED_TILE_BUILD)/views/dm_tile.lef),$(SIGNED_TILE_BUILD)/views_SS.log) \
   $(foreach corner,$(TILE_CORNERS),$(call handoff_row,dm_tile/dm_tile_$(corner).lib,\
-    $(TILE_BUILD)/views/dm_tile_$(corner).lib,views-tile,$(TILE_BUILD)/views_$(corner).log,$(corner))) \
+    $(SIGNED_TILE_BUILD)/views/dm_tile_$(corner).lib,\
+    $(call signed_target,views-tile,$(SIGNED_TILE_BUILD)/views/dm_tile_$(corner).lib),\
+    $(SIGNED_TILE_BUILD)/views_$(corner).log,$(corner))) \
   $(foreach kind,txt order,$(call handoff_row,dm_tile/dm_tile.scan_chains.$(kind),\
     $(TILE_BUILD)/reports/scan_chains.$(kind),place-tile,$(TILE_BUILD)/place.log))
 
-# cluster, its netlist with the tiles as instances
+# cluster, its netlist with the tiles as instances, and with the ECO its GDS holding the ECO tile
+HANDOFF_CLUSTER_GDS := $(if $(SIGNED_SUFFIX),$(SIGNED_CLUSTER_GDS),$(CLUSTER_FLOW_BUILD)/final.gds)
+HANDOFF_CLUSTER_GDS_LOG := $(if $(SIGNED_SUFFIX),$(ECO_CLUSTER_BUILD),$(CLUSTER_FLOW_BUILD))/gds.log
 HANDOFF_CLUSTER_ROWS := \
-  $(call handoff_row,dm_cluster/dm_cluster.gds,$(CLUSTER_FLOW_BUILD)/final.gds,gds-cluster,\
-    $(CLUSTER_FLOW_BUILD)/gds.log) \
+  $(call handoff_row,dm_cluster/dm_cluster.gds,$(HANDOFF_CLUSTER_GDS),\
+    $(call signed_target,gds-cluster,$(HANDOFF_CLUSTER_GDS)),$(HANDOFF_CLUSTER_GDS_LOG)) \
   $(call handoff_row,dm_cluster/dm_cluster.v,$(CLUSTER_FLOW_BUILD)/final.v,final-cluster,\
     $(CLUSTER_FLOW_BUILD)/finish.log) \
   $(call handoff_row,dm_cluster/dm_cluster.spef,$(CLUSTER_FLOW_BUILD)/final.spef,final-cluster,\
@@ -81,7 +92,10 @@ HANDOFF_IR_ROWS := \
 
 HANDOFF_ROWS := $(strip $(HANDOFF_TILE_ROWS) $(HANDOFF_CLUSTER_ROWS) $(HANDOFF_SOURCE_ROWS) $(HANDOFF_IR_ROWS))
 HANDOFF_FILES := $(foreach row,$(HANDOFF_ROWS),$(word 2,$(subst |, ,$(row))))
-HANDOFF_VIEWS := $(filter $(TILE_BUILD)/% $(CLUSTER_FLOW_BUILD)/%,$(HANDOFF_FILES)) $(CLUSTER_FLOW_BUILD)/bumps.csv
+# release 1.2's views first, then the signed layouts that are built from them
+HANDOFF_BASE_VIEWS := $(filter $(TILE_BUILD)/% $(CLUSTER_FLOW_BUILD)/%,$(HANDOFF_FILES)) $(CLUSTER_FLOW_BUILD)/bumps.csv
+HANDOFF_VIEWS := $(HANDOFF_BASE_VIEWS) \
+  $(filter-out $(HANDOFF_BASE_VIEWS),$(filter $(SIGNED_TILE_BUILD)/% $(HANDOFF_CLUSTER_GDS),$(HANDOFF_FILES)))
 
 # bump assignment with the feed points under each bump, from the bump table and the sign-off sources of one layout
 $(HANDOFF_WORK)/bumps.csv: $(CLUSTER_FLOW_BUILD)/bumps.csv $(CLUSTER_SOURCES) scripts/handoff_manifest.py
@@ -133,12 +147,23 @@ handoff: $(filter-out $(IR_BUILD)/%,$(HANDOFF_FILES)) scripts/handoff_manifest.p
 OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x sim-scan check-flat-timing check-ir \
   check-clock-gates check-clock-tree check-top-tree
 
-signoff: $(HANDOFF_VIEWS)
-	signoff run signoff/dm_tile.toml -j $(THREADS) --out $(BUILD)/signoff/dm_tile
-	signoff run signoff/dm_cluster.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/dm_cluster
+# Sign-off takes the ECO's configurations, which also read the patched sources and their synthesis, unless
+# SIGNED_TILE_BUILD=$(TILE_BUILD) asks for release 1.2's. The tile's run comes first, since the cluster's level
+# check reads its report.
+SIGNOFF_TILE := dm_tile$(SIGNED_SUFFIX)
+SIGNOFF_CLUSTER := dm_cluster$(SIGNED_SUFFIX)
+SIGNOFF_SOURCES := $(if $(SIGNED_SUFFIX),$(ECO_COPIES) $(SIGNED_TILE_BUILD)/synth/dm_tile.v)
+
+signoff: $(HANDOFF_VIEWS) $(SIGNOFF_SOURCES)
+	signoff run signoff/$(SIGNOFF_TILE).toml -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_TILE)
+	signoff run signoff/$(SIGNOFF_CLUSTER).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_CLUSTER)
 	status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=$$?; \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  exit $$status
+
+# release 1.2 as it was signed: its base configurations, its own checks and its hand-off
+signoff-base:
+	$(MAKE) --no-print-directory signoff SIGNED_TILE_BUILD=$(TILE_BUILD)
 
 # the release bars on the layouts that make signoff built, level by level; only SIGNOFF PASS at both passes
 release_level = signoff run signoff/$(1).toml $(2) --release -j $(THREADS) --out $(BUILD)/release/$(1) \
@@ -148,15 +173,20 @@ release_level = signoff run signoff/$(1).toml $(2) --release -j $(THREADS) --out
 release:
 	@mkdir -p $(BUILD)/release
 	status=0; \
-	  $(call release_level,dm_tile,); \
-	  $(call release_level,dm_cluster,-D build=$(BUILD)); \
+	  $(call release_level,$(SIGNOFF_TILE),); \
+	  $(call release_level,$(SIGNOFF_CLUSTER),-D build=$(BUILD)); \
 	  exit $$status
 
+release-base:
+	$(MAKE) --no-print-directory release SIGNED_TILE_BUILD=$(TILE_BUILD)
+
 # drop-in views against a build folder of an earlier release (make compare-release RELEASE_BUILD=...): the tile's
-# LEF, netlist and DEF, and the cluster's outline, pins, tile slots and bumps
+# LEF, its netlist and DEF apart from the ECO's cells, their nets and fill, the tile cell of the cluster's GDS against
+# the tile's GDS, and the cluster's outline, pins, tile slots and bumps
 # The views are compared as they stand in both folders, so the comparison never starts a layout run and a missing
-# view fails.
+# view fails. The ECO may add, remove or resize at most 20 logic cells, and no logic cell outside it may move.
 COMPARE_BUILD := $(BUILD)/compare_release
+# $(call compare_views,LEF,CLUSTER_DEF,BUMPS,HANDOFF_BUMPS,NETLIST,TILE_DEF,TILE_GDS,CLUSTER_GDS,REPORT)
 compare_views = $(PYTHON) scripts/compare_views.py \
   --release-lef $(RELEASE_BUILD)/dm_tile/views/dm_tile.lef --lef $(1) \
   --release-def $(RELEASE_BUILD)/dm_cluster/final.def --def $(2) \
@@ -164,24 +194,30 @@ compare_views = $(PYTHON) scripts/compare_views.py \
   $(addprefix --release-handoff-bumps ,$(wildcard $(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv)) \
   $(addprefix --handoff-bumps ,$(wildcard $(4))) \
   --release-tile-netlist $(RELEASE_BUILD)/dm_tile/final.v --tile-netlist $(5) \
-  --release-tile-def $(RELEASE_BUILD)/dm_tile/final.def --tile-def $(6)
+  --release-tile-def $(RELEASE_BUILD)/dm_tile/final.def --tile-def $(6) --logic-bound 20 \
+  --tile-gds $(7) --cluster-gds $(8) --report $(9)
 need_release_build = $(if $(RELEASE_BUILD),,$(error $@: set RELEASE_BUILD to a build folder of the release compared))
 
 .PHONY: compare-release test-compare-release
 compare-release:
 	$(need_release_build)
-	$(call compare_views,$(TILE_BUILD)/views/dm_tile.lef,$(CLUSTER_FLOW_BUILD)/final.def,\
-	  $(CLUSTER_FLOW_BUILD)/bumps.csv,$(HANDOFF)/dm_cluster/dm_cluster.bumps.csv,$(TILE_BUILD)/final.v,\
-	  $(TILE_BUILD)/final.def)
+	@mkdir -p $(COMPARE_BUILD)
+	$(call compare_views,$(SIGNED_TILE_BUILD)/views/dm_tile.lef,$(CLUSTER_FLOW_BUILD)/final.def,\
+	  $(CLUSTER_FLOW_BUILD)/bumps.csv,$(HANDOFF)/dm_cluster/dm_cluster.bumps.csv,$(SIGNED_TILE_BUILD)/final.v,\
+	  $(SIGNED_TILE_BUILD)/final.def,$(SIGNED_TILE_BUILD)/final.gds,$(SIGNED_CLUSTER_GDS),\
+	  $(COMPARE_BUILD)/tile_changes.txt)
 
-# the release against itself must pass, and a copy of its LEF with the first pin rectangle moved by two M5 tracks
-# must fail on that pin
+# The release against itself must pass, its cluster GDS with its own tile GDS. Each bad copy must fail on its own
+# fault: the LEF with the first pin rectangle moved by two M5 tracks, the netlist with a BUFx2 made a BUFx3 that its
+# DEF does not have, the DEF with the first logic cell moved by one site, the netlist with 21 logic cells added, and
+# the cluster GDS with a box added to the tile cell.
 test-compare-release:
 	$(need_release_build)
 	@mkdir -p $(COMPARE_BUILD)
 	$(call compare_views,$(RELEASE_BUILD)/dm_tile/views/dm_tile.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
 	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
-	  $(RELEASE_BUILD)/dm_tile/final.v,$(RELEASE_BUILD)/dm_tile/final.def)
+	  $(RELEASE_BUILD)/dm_tile/final.v,$(RELEASE_BUILD)/dm_tile/final.def,$(RELEASE_BUILD)/dm_tile/final.gds,\
+	  $(RELEASE_BUILD)/dm_cluster/final.gds,$(COMPARE_BUILD)/release_changes.txt)
 	awk '$$1 == "PIN" { pins = 1 } pins && !moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.096); \
 	  $$4 = sprintf("%.3f", $$4 + 0.096); moved = 1 } { print }' $(RELEASE_BUILD)/dm_tile/views/dm_tile.lef \
 	  > $(COMPARE_BUILD)/dm_tile.moved_pin.lef
@@ -189,7 +225,8 @@ test-compare-release:
 	  echo "view comparison: the bad LEF is the release's own"; exit 1; fi
 	@status=0; $(call compare_views,$(COMPARE_BUILD)/dm_tile.moved_pin.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
 	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
-	  $(RELEASE_BUILD)/dm_tile/final.v,$(RELEASE_BUILD)/dm_tile/final.def) \
+	  $(RELEASE_BUILD)/dm_tile/final.v,$(RELEASE_BUILD)/dm_tile/final.def,$(RELEASE_BUILD)/dm_tile/final.gds,\
+	  $(RELEASE_BUILD)/dm_cluster/final.gds,$(COMPARE_BUILD)/moved_pin_changes.txt) \
 	  > $(COMPARE_BUILD)/moved_pin.log 2>&1 || status=$$?; cat $(COMPARE_BUILD)/moved_pin.log; \
 	  if [ $$status != 1 ] || ! grep -q '^tile LEF: pin .*, the release has ' $(COMPARE_BUILD)/moved_pin.log; then \
 	    echo "view comparison: a moved pin rectangle was not caught"; exit 1; fi
@@ -199,8 +236,50 @@ test-compare-release:
 	  echo "view comparison: the bad netlist is the release's own"; exit 1; fi
 	@status=0; $(call compare_views,$(RELEASE_BUILD)/dm_tile/views/dm_tile.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
 	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
-	  $(COMPARE_BUILD)/dm_tile.resized.v,$(RELEASE_BUILD)/dm_tile/final.def) \
+	  $(COMPARE_BUILD)/dm_tile.resized.v,$(RELEASE_BUILD)/dm_tile/final.def,$(RELEASE_BUILD)/dm_tile/final.gds,\
+	  $(RELEASE_BUILD)/dm_cluster/final.gds,$(COMPARE_BUILD)/resized_changes.txt) \
 	  > $(COMPARE_BUILD)/resized.log 2>&1 || status=$$?; cat $(COMPARE_BUILD)/resized.log; \
-	  if [ $$status != 1 ] || ! grep -q '^tile netlist: line [0-9]* is ' $(COMPARE_BUILD)/resized.log; then \
+	  if [ $$status != 1 ] || ! grep -q '^tile netlist and DEF: instance .* is BUFx3_ASAP7_75t_R in the netlist' \
+	    $(COMPARE_BUILD)/resized.log; then \
 	    echo "view comparison: a resized cell in the tile netlist was not caught"; exit 1; fi
 	@echo "view comparison: the resized cell in the tile netlist was caught"
+	awk '$$1 == "COMPONENTS" { cells = 1 } $$1 == "END" && $$2 == "COMPONENTS" { cells = 0 } \
+	  cells && !moved && $$1 == "-" && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && $$2 !~ /\\/ && $$(NF - 5) == "(" { \
+	  $$(NF - 4) += 54; moved = 1; print $$2 > "$(COMPARE_BUILD)/moved_cell.name" } { print }' \
+	  $(RELEASE_BUILD)/dm_tile/final.def > $(COMPARE_BUILD)/dm_tile.moved_cell.def
+	@if cmp -s $(RELEASE_BUILD)/dm_tile/final.def $(COMPARE_BUILD)/dm_tile.moved_cell.def; then \
+	  echo "view comparison: the bad DEF is the release's own"; exit 1; fi
+	@status=0; $(call compare_views,$(RELEASE_BUILD)/dm_tile/views/dm_tile.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
+	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
+	  $(RELEASE_BUILD)/dm_tile/final.v,$(COMPARE_BUILD)/dm_tile.moved_cell.def,$(RELEASE_BUILD)/dm_tile/final.gds,\
+	  $(RELEASE_BUILD)/dm_cluster/final.gds,$(COMPARE_BUILD)/moved_cell_changes.txt) \
+	  > $(COMPARE_BUILD)/moved_cell.log 2>&1 || status=$$?; cat $(COMPARE_BUILD)/moved_cell.log; \
+	  if [ $$status != 1 ] || ! grep -F "tile DEF: instance $$(cat $(COMPARE_BUILD)/moved_cell.name) " \
+	    $(COMPARE_BUILD)/moved_cell.log | grep -q ', though it is not an ECO cell$$'; then \
+	    echo "view comparison: a moved cell in the tile DEF was not caught"; exit 1; fi
+	@echo "view comparison: the moved cell in the tile DEF was caught"
+	awk '$$1 == "endmodule" { for (count = 1; count <= 21; count++) \
+	  printf " BUFx2_ASAP7_75t_R added_%d ();\n", count } { print }' \
+	  $(RELEASE_BUILD)/dm_tile/final.v > $(COMPARE_BUILD)/dm_tile.added_cells.v
+	@status=0; $(call compare_views,$(RELEASE_BUILD)/dm_tile/views/dm_tile.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
+	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
+	  $(COMPARE_BUILD)/dm_tile.added_cells.v,$(RELEASE_BUILD)/dm_tile/final.def,$(RELEASE_BUILD)/dm_tile/final.gds,\
+	  $(RELEASE_BUILD)/dm_cluster/final.gds,$(COMPARE_BUILD)/added_cells_changes.txt) \
+	  > $(COMPARE_BUILD)/added_cells.log 2>&1 || status=$$?; cat $(COMPARE_BUILD)/added_cells.log; \
+	  if [ $$status != 1 ] || ! grep -q \
+	    '^tile netlist: 21 logic cells added, removed or resized, more than the bound of 20$$' \
+	    $(COMPARE_BUILD)/added_cells.log; then \
+	    echo "view comparison: 21 logic cells added to the tile netlist were not caught"; exit 1; fi
+	@echo "view comparison: the 21 logic cells added to the tile netlist were caught"
+	$(PYTHON) scripts/gds_added_box.py --gds $(RELEASE_BUILD)/dm_cluster/final.gds --cell dm_tile --layer 20/0 \
+	  --box 1,1,1.5,1.018 --output $(COMPARE_BUILD)/dm_cluster.added_box.gds
+	@status=0; $(call compare_views,$(RELEASE_BUILD)/dm_tile/views/dm_tile.lef,$(RELEASE_BUILD)/dm_cluster/final.def,\
+	  $(RELEASE_BUILD)/dm_cluster/bumps.csv,$(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv,\
+	  $(RELEASE_BUILD)/dm_tile/final.v,$(RELEASE_BUILD)/dm_tile/final.def,$(RELEASE_BUILD)/dm_tile/final.gds,\
+	  $(COMPARE_BUILD)/dm_cluster.added_box.gds,$(COMPARE_BUILD)/added_box_changes.txt) \
+	  > $(COMPARE_BUILD)/added_box.log 2>&1 || status=$$?; cat $(COMPARE_BUILD)/added_box.log; \
+	  if [ $$status != 1 ] || ! grep -q \
+	    '^tile in cluster GDS: layer 20/0 of cell dm_tile: shapes only in the cluster: 1,' \
+	    $(COMPARE_BUILD)/added_box.log; then \
+	    echo "view comparison: a box added to the tile cell of the cluster GDS was not caught"; exit 1; fi
+	@echo "view comparison: the box added to the tile cell of the cluster GDS was caught"

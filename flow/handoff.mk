@@ -206,6 +206,7 @@ compare-release:
 	  $(CLUSTER_FLOW_BUILD)/bumps.csv,$(HANDOFF)/dm_cluster/dm_cluster.bumps.csv,$(SIGNED_TILE_BUILD)/final.v,\
 	  $(SIGNED_TILE_BUILD)/final.def,$(SIGNED_TILE_BUILD)/final.gds,$(SIGNED_CLUSTER_GDS),\
 	  $(COMPARE_BUILD)/tile_changes.txt)
+	$(call compare_liberty,$(RELEASE_BUILD)/dm_tile/views,$(SIGNED_TILE_BUILD)/views)
 
 # The release against itself must pass, its cluster GDS with its own tile GDS. Each bad copy must fail on its own
 # fault: the LEF with the first pin rectangle moved by two M5 tracks, the netlist with a BUFx2 made a BUFx3 that its

@@ -1010,3 +1010,38 @@ diff -ruN a/tb/dm_tile_tb.sv b/tb/dm_tile_tb.sv
        default: error($sformatf("unknown test %s", test_name));
      endcase
  
+--- /dev/null
++++ b/tb/dm_cluster_force_monitor.sv
+@@ -0,0 +1,32 @@
++module dm_cluster_force_monitor;
++  import dm_pkg::*;
++
++  int forces [TILES];
++  int stepping [TILES];
++
++  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
++    logic held;
++
++    // a second stage in the cycle after the force register holds the pulse delays the release to p + 3
++    always @(posedge dm_cluster_tb.dut.g_tile[tile].u_tile.clk) begin
++      if (held) begin
++        forces[tile]++;
++        if (dm_cluster_tb.dut.g_tile[tile].u_tile.rx_retire) stepping[tile]++;
++      end
++      held <= dm_cluster_tb.dut.g_tile[tile].u_tile.rx_force_port;
++    end
++  end
++
++  final begin
++    int total;
++    int stepped;
++    total = 0;
++    stepped = 0;
++    for (int tile = 0; tile < TILES; tile++) begin
++      $display("force monitor: tile %0d %0d forces, %0d with a second stage in p + 1", tile, forces[tile], stepping[tile]);
++      total += forces[tile];
++      stepped += stepping[tile];
++    end
++    $display("force monitor: %0d tile forces, %0d with a second stage in p + 1", total, stepped);
++  end
++endmodule

@@ -197,3 +197,15 @@ test-compare-liberty-eco1: $(ECO_TILE_VIEWS)
 	    cat $(ECO_BUILD)/liberty_test/compare.log; echo "liberty comparison: the changed arc was not caught"; exit 1; fi
 	@grep '^liberty: ' $(ECO_BUILD)/liberty_test/compare.log
 	@echo "liberty comparison: the changed arc was caught"
+
+# The cluster bench's miss run on release 1.3's RTL with a monitor of each tile's forces: how many meet a
+# second stage in the cycle after the pulse, which the cluster is not expected to present.
+.PHONY: eco1-cluster-forces
+eco1-cluster-forces: $(ECO_COPIES)
+	@mkdir -p $(ECO_BUILD)/cluster_forces
+	$(call simulate,dm_cluster_tb --top dm_cluster_force_monitor,$(ECO_CLUSTER_RTL) $(ECO_BUILD)/tb/dm_ref_pkg.sv \
+	  $(ECO_BUILD)/tb/dm_cluster_tb.sv $(ECO_BUILD)/tb/dm_cluster_force_monitor.sv $(ACTIVITY_MODELS),+test=miss,\
+	  $(ECO_BUILD)/cluster_forces/miss.log) || { tail -n 20 $(ECO_BUILD)/cluster_forces/miss.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(ECO_BUILD)/cluster_forces/miss.log || \
+	  { tail -n 20 $(ECO_BUILD)/cluster_forces/miss.log; echo "cluster forces: the miss run failed"; exit 1; }
+	@grep '^force monitor: [0-9]* tile forces' $(ECO_BUILD)/cluster_forces/miss.log

@@ -32,3 +32,19 @@ dm_tile,setup_slack_ns,0.05255
 dm_tile,synth_cells,63622
 dm_tile,timed_endpoints,38822
 dm_tile,wire_length_um,218877
+dm_tile_eco1,bench_cycles,2141
+dm_tile_eco1,bench_rx_amplitudes_per_lane_cycle,1
+dm_tile_eco1,bench_tx_amplitudes_per_lane_cycle,1
+dm_tile_eco1,cell_area_um2,9019.36
+dm_tile_eco1,core_area_um2,15627.5
+dm_tile_eco1,die_area_um2,15898.7
+dm_tile_eco1,excepted_endpoints,0
+dm_tile_eco1,exceptions,2
+dm_tile_eco1,hold_slack_ns,0.010382
+dm_tile_eco1,logic_cells_changed,11
+dm_tile_eco1,period_ns,1.176
+dm_tile_eco1,power_mw,33.9864
+dm_tile_eco1,setup_slack_ns,0.05255
+dm_tile_eco1,synth_cells,63300
+dm_tile_eco1,timed_endpoints,38824
+dm_tile_eco1,wire_length_um,218905

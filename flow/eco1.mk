@@ -135,8 +135,23 @@ $(ECO_CLUSTER_BUILD)/final.sum: $(CLUSTER_FLOW_BUILD)/final.odb flow/eco1/cluste
 
 $(ECO_CLUSTER_BUILD)/final.def $(ECO_CLUSTER_BUILD)/final.v &: export FLOW_BUILD := $(ECO_CLUSTER_BUILD)
 $(ECO_CLUSTER_BUILD)/final.def $(ECO_CLUSTER_BUILD)/final.v &: export ECO_START := $(CLUSTER_FLOW_BUILD)/final.odb
+# the top's DEF, written again, must be release 1.2's byte for byte
+same_top = cmp $(1) $(CLUSTER_FLOW_BUILD)/final.def > /dev/null 2>&1 || \
+  { echo "eco cluster: $(1) differs from $(CLUSTER_FLOW_BUILD)/final.def"; false; }
+
 $(ECO_CLUSTER_BUILD)/final.def $(ECO_CLUSTER_BUILD)/final.v &: $(ECO_CLUSTER_BUILD)/final.sum
 	$(call lay_out,flow/eco1/cluster.tcl,$(ECO_CLUSTER_BUILD)/final.log)
+	@$(call same_top,$(ECO_CLUSTER_BUILD)/final.def) || { rm -f $(ECO_CLUSTER_BUILD)/final.def; exit 1; }
+	@echo "eco cluster: the top's DEF is release 1.2's byte for byte"
+
+# bad input: the top's DEF with one cell moved by one site
+.PHONY: test-eco1-cluster
+test-eco1-cluster: $(ECO_CLUSTER_BUILD)/final.def
+	awk '!done && / PLACED \( [0-9]+ [0-9]+ \) / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } \
+	  done = 1 } { print }' \
+	  $(ECO_CLUSTER_BUILD)/final.def > $(ECO_BUILD)/moved_top.def
+	@if $(call same_top,$(ECO_BUILD)/moved_top.def); then echo "eco cluster: a moved cell was not caught"; exit 1; fi
+	@echo "eco cluster: a moved cell was caught"
 
 $(ECO_CLUSTER_BUILD)/gds.sum: $(ECO_CLUSTER_BUILD)/final.def $(ECO_TILE_BUILD)/final.gds $(ECO_TILE_BUILD)/views/dm_tile.lef \
     $(TILE_LAYER_MAP) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_CELL_GDS) flow/lib/merge_gds.py FORCE

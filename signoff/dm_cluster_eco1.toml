@@ -11,10 +11,13 @@ synth = "$build/dm_cluster/synth/dm_cluster.v"
 def = "$build/eco1/dm_cluster/final.def"
 gds = "$build/eco1/dm_cluster/final.gds"
 
-# The change is inside the tile, so the top keeps release 1.2's netlist, placement, clock tree, pins and outline.
+# The change is inside the tile, so the top keeps release 1.2's netlist and clock tree, held here against release
+# 1.2's final netlist. The top's DEF is release 1.2's byte for byte, and the frozen check takes no start that
+# equals the final layout, so placement, pins and outline are held by the ECO's cluster stage, which fails
+# unless its DEF equals release 1.2's, and by make compare-release.
 [frozen]
-start = "$build/dm_cluster/final.def"
-keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+start = "$build/dm_cluster/final.v"
+keep = ["ports", "netlist", "clock_tree"]
 reason = "the ECO changes the tile alone"
 
 [[mode]]

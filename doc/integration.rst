@@ -462,7 +462,12 @@ Hand-off folder
 ---------------
 
 ``make handoff`` builds every listed file from the final databases and writes the folder
-``build/handoff``. It fails when a file that belongs there is missing, and when a drop map is older
+``build/handoff_eco1`` for release 1.3: the ECO tile's GDS, netlist, SPEF, LEF and timing views, the
+cluster's GDS with that tile in it, and the top's netlist, SPEF, bumps and scan reports, which are release
+1.2's. The tile's LEF and timing views are written as release 1.2's were, from its tile with the clock tree
+and the ECO's change, and its timing arcs are release 1.2's within 2 ps except those of ``rx_bits_ready``.
+``make signoff-base`` writes release 1.2's own folder, ``build/handoff``. It fails when a file that belongs
+there is missing, and when a drop map is older
 than the layout that it shows. The drop check itself is not started, because it runs in every sign-off
 and takes minutes, so ``make check-ir`` must have run on the final layouts first. ``make signoff``
 ends with the hand-off for that reason. A constraint or UPF file in the repository that the list

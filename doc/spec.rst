@@ -363,16 +363,17 @@ outcome, counted from p, is exact.
    cycle r + 1. The release therefore follows the steps of exactly the amplitude words whose second
    stage ran by cycle p + 1. With the input offered in every cycle and no step waiting for room,
    these are the words transferred on ``rx_amp`` up to and including cycle p − 1.
-#. What the release acts on. In cycle r, each stream that holds no settled bit that a word has not
-   already taken by a word decided in cycle p or before releases its unsettled run as if no carry
-   came: U joins S and the held state becomes none. The counts are those of cycle r, after every step
+#. What the release acts on. In cycle r, each stream that holds no settled bit beyond those taken by
+   the words decided in cycle p or before releases its unsettled run as if no carry came: U joins S
+   and the held state becomes none. The counts are those of cycle r, after every step
    up to cycle p + 1 has written its bits.
 #. The forced word. It is the next word decided from cycle r − 1 on: in cycle r − 1 if the output
    register has room then, so that it enters in cycle r with the release, and otherwise in the first
    cycle c ≥ r in which the output register has room and no second stage runs. No second stage runs in
    the cycle after a cycle in which the forced word waits and the output register has room, so once
-   room has come the word is decided in the same or the next cycle while the room lasts. Each stream puts into the forced word the first bit that it stores and that no earlier
-   word took, settled or not, or 0 if it stores none. After the release a stream's first stored bit is
+   room has come the word is decided in the same or the next cycle while the room lasts. Each stream
+   puts into the forced word the first bit that it stores and that no earlier word took, settled or
+   not, or 0 if it stores none. After the release a stream's first stored bit is
    settled unless the stream stored no bit at the release and a run has started in it since, in
    which case the word takes that run's first bit as it stands, and the bit stays as sent whatever
    carry comes later. A stream that stores no bit owes one and drops its next own bit. The forced word
@@ -386,10 +387,10 @@ outcome, counted from p, is exact.
 
 So the release comes two or three cycles after p, at every k and n and at any input rate. The steps
 yield to the force for one or two cycles up to the release, and, only where the forced word has to
-wait for output room, for one or two more cycles once the room comes. The cluster's force follows ``STALL_LIMIT`` cycles in which no
-FEC word was accepted, so when it reaches a tile that tile's input register has drained, its second
-stage is empty and the release comes at r = p + 2, with the forced word when the output register has
-room. Release 1.2's tile applied the release only when no step ran in the cycle before and output
+wait for output room, for one or two more cycles once the room comes. The cluster's force follows
+``STALL_LIMIT`` cycles in which no FEC word was accepted, so no tile runs a second stage in p + 1 and
+every tile releases at r = p + 2, with the forced word when its output register has room (section
+Release 1.3: receive force order). Release 1.2's tile applied the release only when no step ran in the cycle before and output
 room was free, but decided the forced word without it, so a pulse that met a step could send words
 with zeros before the release, one in every cycle with output room until the release came. Release
 1.3 corrects this as a functional change of the tile (section Release 1.3: receive force order).
@@ -721,6 +722,44 @@ the mean clock arrival, from which the port budgets count, is picked on realisti
 Hold cells are hold repair's buffers, delay cells, lockup latches and every other cell that drives
 scan-in pins alone; the project's tree report counts them against a target of 2,018 (release 1.0's
 count) and sorts each by the path it serves.
+
+Release 1.3: receive force order
+--------------------------------
+
+Release 1.3 changes the tile's receive control alone, as a functional ECO on release 1.2's routed
+tile. The outcome is the one given in section Receive force in the tile. Release 1.2's RTL, bench and
+flow scripts stay as they are, so that its databases still rebuild; the change and its test are patches
+that make applies to copies of the RTL and the bench.
+
+The change. The pending force of release 1.2 becomes two registers: a pending release, which blocks the
+second stage and the ordinary words until the release, and the new forced-word flop
+(``rx_force_word``), set by the release and cleared when its word is decided. The release no longer
+waits for output room, and the forced word waits for room and for a cycle with no second stage before
+it. In the layout this is 10 cells added and one removed: the new flop (a plain flop outside the four
+scan chains, which stay as release 1.2 stitched them), nine gates of the next-state decode, and the
+inverter of release 1.2's release term into the retire decode. The new cells stand in runs of fill
+beside the cone, each within 1.5 um of the centre of the pins that it connects to, and 38 fill cells
+made room for them, four of which came back in what was left of their runs. No other cell moved, and 20
+nets were rerouted.
+
+Views. The tile's LEF and timing views are written as release 1.2's were: from release 1.2's tile with
+its clock tree, on estimated wires, one corner a session, here with the ECO's netlist change and its
+new cells where the ECO placed them. The LEF keeps the size, the pins and the obstructions of every
+routing layer. Its implant-layer obstructions differ in 30 lines where the new cells stand, between
+68.2 and 71.2 um in x and 43.1 and 46.0 um in y. Every timing arc is within 2 ps of release 1.2's except
+those of ``rx_bits_ready``, which reaches the changed decode in the same cycle: its setup constraint is
+up to 17.1 ps smaller (earlier is not required of the top) and its hold constraint up to 5.8 ps larger
+at SS, 0.9 ps at TT and under 0.5 ps at FF. The top is timed with these views.
+
+Forces in the cluster. The cluster sends a force only after ``STALL_LIMIT`` cycles in which no FEC word
+was accepted and no framer word was offered. Each tile then holds at most the five words of its feed
+buffer, two in its input register and one in its first stage, and it steps them out or stops for room
+within a few cycles of the last accepted word, after which nothing in the cluster changes until the
+force arrives. A tile that stopped for room can step again only after one of its words leaves, which
+needs a framer word, and that needs the forced word of a starving tile first. So no tile runs a second
+stage in the cycle after the pulse reaches it, and every tile releases at p + 2. In the cluster bench's
+``miss`` run on release 1.3's RTL, none of the 24 tile forces met a second stage in p + 1 (run
+force-order-2).
 
 Sizes and margins
 -----------------

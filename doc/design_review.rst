@@ -267,9 +267,10 @@ that does not exist yet, or does not pass yet, is listed as open in the README.
      - The ECO tile's LEF and most of its Liberty equal release 1.2's, and the top is frozen, so a
        cluster run that picked up release 1.2's tile views would pass and hand off the unpatched tile.
      - medium
-     - The cluster's ECO configuration names the views that the tile's ECO run wrote (GDS, netlist,
-       Liberty) and the patched RTL copy, and its level check reads that run's report on the same GDS and
-       RTL. The release comparison holds the tile cell of the cluster's GDS equal to the ECO tile's GDS.
+     - The cluster's ECO configuration names the views that the tile's ECO run wrote (GDS, LEF, Liberty)
+       and the patched RTL copy, and its level check reads that run's report on the same GDS and RTL. The
+       tile's netlist is not named there, since sign-off takes a macro with a netlist as a black box and
+       then drops the tile's power and the level check; the hand-off takes it from the ECO run. The release comparison holds the tile cell of the cluster's GDS equal to the ECO tile's GDS.
      - the level check of the cluster's ECO sign-off and ``make compare-release`` in run release-1.3
    * - E4
      - With one yielded slot, a carry of stream B in the slot's cycle writes its bits while a control that

@@ -32,13 +32,14 @@ sdc = ["constraints/dm_cluster.shaper_off.sdc"]
 name = "scan_shift"
 sdc = ["constraints/dm_cluster.scan_shift.sdc"]
 
-# the views that the tile's ECO run wrote, and that run's sign-off on the same GDS and patched RTL
+# The views that the tile's ECO run wrote, and that run's sign-off on the same GDS and patched RTL. The ECO tile's
+# netlist, build/eco1/dm_tile/final.v, is not named here: a macro with a netlist is taken as a black box, which
+# drops the tile's own power and the level check.
 [[macro]]
 name = "dm_tile"
 lef = "$build/eco1/dm_tile/views/dm_tile.lef"
 gds = "$build/eco1/dm_tile/final.gds"
 lib = { slow = "$build/eco1/dm_tile/views/dm_tile_SS.lib", typical = "$build/eco1/dm_tile/views/dm_tile_TT.lib", fast = "$build/eco1/dm_tile/views/dm_tile_FF.lib" }
-netlist = "$build/eco1/dm_tile/final.v"
 report = "$build/signoff/dm_tile_eco1/report.json"
 
 [[inserted]]

@@ -12,7 +12,7 @@ size, as the specification explains in its section Sizes and margins.
 
 ![final cluster](doc/images/dm_cluster_final.png)
 
-The final cluster of release 1.2 after routing, leaf balancing and the ECO stage (run release-1.2), with the
+The final cluster of release 1.2, which release 1.3 keeps byte for byte, after routing, leaf balancing and the ECO stage (run release-1.2), with the
 whole die and the top's 39,447 cells coloured by unit: the L with the FEC encoder's interleaver in the
 northeast notch, the port registers and queues beside the framer pins on the west edge and the FEC pins on
 the south edge, the skid buffers in the channels at each tile's ports, the bypass mapper along the south
@@ -21,60 +21,66 @@ buffers that synthesis and repair left without a module name take the unit of th
 along their nets, so the counts in the legend are estimates. `make picture-cluster` draws it from the
 final DEF.
 
-Release 1.2 rebuilds the top's clock tree and scan order, with the RTL, the testbench, the tile and the
-cluster's outline, pins and bumps of release 1.1. The top's tree now spends no skew on purpose, each
-tile's clock gate stands beside the tile's clock pin, a balance stage evens out the routed leaves, the
-top's chains are stitched again by clock-tree leaf, and hold repair pads only the ends that miss. The top
-needs 921 hold cells against release 1.1's 5,563, its skew over timed register pairs is 34.1 ps at SS
-and 23.6 ps at FF against 57.8 and 33.9 ps, and its setup slack as sign-off reads it is +60.0 ps against
-+14.6 ps. The tile's LEF, netlist and DEF are release 1.1's line for line (run compare-2).
+Release 1.3 corrects the order of the tile's receive force as a functional ECO on release 1.2's routed
+tile. A force that met a receive step used to send a word with zeros before the release; now the release
+comes two or three cycles after the pulse without waiting for output room, the steps yield until then, and
+the forced word is the next word decided, as the specification's section Receive force in the tile states
+cycle by cycle. The change is a patch in `eco/` that make applies to a copy of the RTL, with the tile bench's
+new test as a second patch, and a script on release 1.2's final tile database that adds 10 cells into runs
+of fill beside the decode, removes one, reroutes 20 nets and moves nothing else. The top is release 1.2's,
+signed again with the ECO tile's views, and its GDS carries the ECO tile.
 
-Release 1.2 is commit fc9542f. `make signoff THREADS=8` (5,246 s) and then `make release THREADS=8` (3,517 s) from a
-clean checkout of that commit, with `build/` empty, gave SIGNOFF PASS at `dm_tile` and at `dm_cluster` in
-the plain run and with `--release`, every one of the project's own checks passed, and the hand-off was
-written with a manifest that names fc9542f (run release-1.2). Later commits add only this record and
-documents. Nothing stands in `tb/pending` or `signoff/pending`.
-Releases 1.1 and 1.0 are commits d8551cd and f9d7958 and each builds from its own commit.
+Release 1.3 is commit bd7974e. `make signoff THREADS=8` (5,237 s) and then `make release THREADS=8` (3,590 s) from a clean
+checkout of that commit, with `build/` empty, rebuilt release 1.2's databases from their own scripts,
+applied the ECO and gave SIGNOFF PASS on both ECO configurations (`dm_tile_eco1`, `dm_cluster_eco1`) in the
+plain run and with `--release`; every one of the project's own checks passed on the ECO layouts, and the
+hand-off was written with a manifest that names the commit (run release-1.3). Later commits add only
+records and documents. Nothing stands in `tb/pending` or `signoff/pending`. Releases 1.2, 1.1 and 1.0 are
+commits fc9542f, d8551cd and f9d7958, and each builds from its own commit; `make signoff-base` and `make
+release-base` still sign release 1.2's layouts with its own configurations.
 
 ## Targets and results
 
-Release 1.2's figures come from run release-1.2, whose layouts equal those of run tree-6; release 1.1's stand beside those that moved. The tile is release 1.1's line for line (runs compare-2 and release-1.2). Power is taken
-over the workload's full-rate window at both levels. The run records are in [runs/runs.rst](runs/runs.rst).
+Release 1.3's figures come from run release-1.3; release 1.2's stand beside them. The top's layout is release
+1.2's byte for byte, so the top's own figures are release 1.2's unless the ECO tile's views moved them.
+Power is taken over the workload's full-rate window at both levels. The run records are in
+[runs/runs.rst](runs/runs.rst).
 
-| target | specification or goal | release 1.2 | release 1.1 | run |
+| target | specification or goal | release 1.3 | release 1.2 | run |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns; release 1.2 goal at the cluster +47 ps | tile +52.6 ps, cluster +60.0 ps, flat timing passes (+43.4 ps) | cluster +14.6 ps | release-1.2 |
-| hold at FF (and every corner) | not negative | tile +10.4 ps, cluster +5.7 ps, flat timing passes (+3.2 ps) | cluster +9.5 ps | release-1.2 |
-| hold cells at the top (hold buffers, delay cells, lockup latches, other scan-in drivers) | at most 2,018 (release 1.0) | 921 | 5,563 | release-1.2, tree-1 |
-| clock skew at the top over timed register pairs, tile pairs included | at most 40 ps at SS and at FF | 34.1 ps at SS, 23.6 ps at FF | 57.8 and 33.9 ps | release-1.2, tree-1 |
-| clock latency at the top, SS | no higher than the tile pins need and than release 1.1's 528 ps | registers 479.4 to 527.6 ps (tree report); 527.6 ps at most by the clock-tree report, 0.1 ps over release 1.1's 527.5 ps there | registers 486.0 to 554.2 ps | release-1.2, tree-1 |
-| clock-tree cells at the top, ``clk`` | reported beside release 1.1's | 801 repeaters, 533 gates, 354.6 um2 | 763 repeaters, 533 gates, 348.3 um2 | release-1.2, tree-1 |
-| ring clock and scan shift | 10 ns each | met at both levels and flat | | release-1.2 |
-| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | | release-1.2 |
-| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | | release-1.2 |
-| clock gating | throughout, every mode | 55.0% of the tile's register bits and 45.9% of the top's behind a gate; every test enable on `scan_en`, no gate in a chain | | release-1.2 |
-| tile power, full-rate window | goal 34.09 mW | 33.985 mW | | release-1.2 |
-| top's own power, full-rate window | goal 29.728 mW (release 1.1), with release 1.1's 33.58 mW | 29.621 mW | 29.728 mW | release-1.2 |
-| top's clock power, full-rate window | reported beside release 1.1's | 6.434 mW | 6.251 mW | release-1.2 |
-| cluster power, full-rate window | goal 306.30 mW | 301.50 mW | 301.61 mW | release-1.2 |
-| top cell area | goal 7,022.1 um2 (release 1.1) | 6,764.8 um2 | 7,022.1 um2 | release-1.2 |
-| tile cells | planned 26,000 at 12 lanes, limit 52,000 (bar 78,000 synthesized) | 63,622 synthesized, 66,776 placed | | release-1.2 |
-| top cells | planned 14,000, limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized, 39,447 placed | 43,450 placed | release-1.2 |
-| SLVT share | at most 35% | 0% at both levels | | release-1.2 |
-| utilization | at most 58% | tile 55.38% at the floorplan; cluster 23.09% placed | | release-1.2 |
-| tile LEF, netlist and DEF | those of release 1.1 | equal, line for line | | compare-2, release-1.2 |
-| cluster outline, pins and bumps | those of release 1.1; die at most 175,330 um2 | unchanged, 175,329 um2 | | compare-2, release-1.2 |
-| channels between tiles | at most 10 um | 8.118 um | | release-1.2 |
-| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | | release-1.2 |
-| static IR drop, tile share, full-rate power | 0.4% at peak power | 0.32% | | release-1.2 |
-| static IR drop per rail, both levels, 1.25 x full-rate power, FF, over sign-off's power window | 3% | VDD 2.38%; VDD_DM 2.42% (cluster 1.99%, tile 0.44%); VSS 2.27% (cluster 1.84%, tile 0.42%) | VDD 2.10%, VDD_DM 2.41%, VSS 2.24% (over 1,239 to 3,656 ns) | release-1.2 |
-| tile outputs without a clamp | zero | zero of 392 | | release-1.2 |
-| isolation simulation of the netlist | no unknown, bypass traffic exact | passes | | release-1.2 |
-| four-state reset | no control output unknown after reset | passes | | release-1.2 |
-| scan shift through every chain | passes | all 37 chains, tiles included, in four and two states, with the top's chains in their new order | | release-1.2 |
-| buffer miss rate | below 1 in 10^17 lane blocks | bound 1 in 10^17.9 (transmit), 10^18.1 (receive) at depths 104 and 176 | | buffer sizing document |
-| mutants, whole draw | 85% | tile 30 of 30, cluster 26 of 30 | | release-1.2 |
-| mutants, control draw | 70% | tile 18 of 20, cluster 18 of 20 | | release-1.2 |
+| receive force order at the tile | the specification's section Receive force in the tile, exactly | the tile bench's `rxforce_order` passes; it fails on release 1.2's RTL at cycle 80 | fails | force-order-1, release-1.3 |
+| tile logic cells added, removed or resized by the ECO | at most 20, none moved, fill and tap apart | 10 added, 1 removed, 0 resized, 0 moved (38 fill removed, 4 added) | | force-eco-3, release-1.3 |
+| tile pins, outline and LEF | those of release 1.2 | size, pins and routing-layer obstructions equal; 30 lines of implant obstruction differ where the new cells stand | | compare-3 |
+| tile timing views | release 1.2's within a stated tolerance | every arc within 2 ps, but `rx_bits_ready` (setup up to 17.1 ps smaller, hold up to 5.8 ps larger at SS, none at FF) | | force-eco-3 |
+| cluster top | release 1.2's netlist, placement, clock tree, pins and outline | DEF equal byte for byte, netlist and clock tree held by sign-off; the tile cell of the cluster's GDS equals the ECO tile's GDS | | compare-3, release-1.3 |
+| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns; goal +47 ps at each level | tile +52.6 ps, cluster +60.0 ps, flat timing passes (+43.4 ps) | tile +52.6 ps, cluster +60.0 ps | release-1.3 |
+| hold at FF (and every corner) | not negative, reported beside release 1.2's | tile +10.4 ps, cluster +5.7 ps, flat timing passes (+3.2 ps) | tile +10.4 ps, cluster +5.7 ps | release-1.3 |
+| hold cells at the top (hold buffers, delay cells, lockup latches, other scan-in drivers) | at most 2,018 (release 1.0) | 921 | 921 | release-1.3 |
+| clock skew at the top over timed register pairs, tile pairs included | at most 40 ps at SS and at FF | 34.1 ps at SS, 23.6 ps at FF | the same | release-1.3 |
+| clock latency at the top, SS | no higher than release 1.1's 528 ps | 527.6 ps at most by the clock-tree report | the same | release-1.3 |
+| ring clock and scan shift | 10 ns each | met at both levels and flat | met | release-1.3 |
+| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | the same | release-1.3 |
+| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | met | release-1.3 |
+| clock gating | throughout, every mode | 55.0% of the tile's 9,597 register bits and 45.9% of the top's behind a gate; the new flop is not gated | 55.0% of 9,596 | release-1.3 |
+| tile power, full-rate window | goal 34.09 mW | 33.986 mW | 33.985 mW | release-1.3 |
+| top's own power, full-rate window | goals 29.728 mW and 33.58 mW | 29.621 mW | 29.621 mW | release-1.3 |
+| cluster power, full-rate window | goal 306.30 mW | 301.51 mW | 301.50 mW | release-1.3 |
+| top cell area | goal 7,022.1 um2 | 6,764.8 um2 | 6,764.8 um2 | release-1.3 |
+| tile cells | limit 52,000 (bar 78,000 synthesized) | 63,300 synthesized, 66,785 placed | 63,622 synthesized, 66,776 placed | release-1.3 |
+| top cells | limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized, 39,447 placed | the same | release-1.3 |
+| SLVT share | at most 35% | 0% at both levels | 0% | release-1.3 |
+| utilization | at most 58% | tile 55.38% at the floorplan; cluster 23.09% placed | the same | release-1.3 |
+| cluster outline, pins and bumps | those of release 1.2; die at most 175,330 um2 | unchanged, 175,329 um2 | | compare-3, release-1.3 |
+| channels between tiles | at most 10 um | 8.118 um | 8.118 um | release-1.3 |
+| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | the same | release-1.3 |
+| static IR drop per rail, both levels, 1.25 x full-rate power, FF, over sign-off's power window | 3% | VDD 2.38%; VDD_DM 2.42% (cluster 1.99%, tile 0.44%); VSS 2.27% (cluster 1.84%, tile 0.42%) | the same | release-1.3 |
+| tile outputs without a clamp | zero | zero of 392 | zero | release-1.3 |
+| isolation simulation of the netlist | no unknown, bypass traffic exact | passes | passes | release-1.3 |
+| four-state reset | no control output unknown after reset | passes, on the patched RTL | passes | release-1.3 |
+| scan shift through every chain | passes | all 37 chains in four and two states, with the ECO tile's netlist | all 37 | release-1.3 |
+| buffer miss rate | below 1 in 10^17 lane blocks | bound 1 in 10^17.9 (transmit), 10^18.1 (receive) at depths 104 and 176 | the same | buffer sizing document |
+| mutants, whole draw | 85% | tile 30 of 30, cluster 26 of 30 | tile 30 of 30, cluster 26 of 30 | release-1.3 |
+| mutants, control draw | 70% | tile 18 of 20, cluster 17 of 20 | tile 18 of 20, cluster 18 of 20 | release-1.3 |
 
 ## RTL freeze
 
@@ -101,10 +107,12 @@ signed off.
 | `make check-top-tree` | the top's hold cells sorted by the path each serves, latency by sink class, skew over timed register pairs, clock-tree cells and the ten worst setup paths at SS and FF; fails above 2,018 hold cells or 40 ps of skew |
 | `make balance-cluster` | the leaf-balancing stage on the routed top, between routing and the ECO stage |
 | `make gating-tables` | register groups of each level with their gates, from synthesis |
-| `make compare-release RELEASE_BUILD=...` | the tile's LEF, netlist and DEF and the cluster's outline, pins and bumps against a build folder of an earlier release |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on both, the own checks (floorplan, SLVT share, clamps, isolation simulation, four-state reset, scan shift, flat timing, IR drop at 1.25 times power, clock gates, clock tree and the top's tree report), then the hand-off |
-| `make release` | the sign-off command with `--release` on both levels, on the layouts that `make signoff` built; fails unless both give SIGNOFF PASS |
-| `make handoff` | GDS, netlists, SPEF, the tile's LEF and Liberty at three corners, every mode's SDC, UPF, bump table, IR maps with their worst regions and the run records in `build/handoff`, with a manifest |
+| `make eco1-tile`, `make eco1-views-tile`, `make eco1-cluster` | release 1.3's ECO on release 1.2's final tile, its views, and the cluster streamed with it; `make eco1-equiv-tile` proves the ECO netlist equal to the patched RTL |
+| `make eco1-test-released-rtl`, `make eco1-cluster-forces` | the new force order test on release 1.2's RTL, where it must fail; the cluster's forces against the tiles' steps |
+| `make compare-release RELEASE_BUILD=...` | the tile's LEF, its netlist and DEF apart from the ECO's cells and fill, its timing views, the tile cell of the cluster's GDS against the tile's GDS, and the cluster's outline, pins and bumps, against a build folder of an earlier release |
+| `make signoff` | release 1.2's databases rebuilt from their own scripts, the ECO applied, the sign-off command on both ECO configurations, the own checks on the ECO layouts (floorplan, SLVT share, clamps, isolation simulation, four-state reset, scan shift, flat timing, IR drop at 1.25 times power, clock gates, clock tree and the top's tree report), then the hand-off; `make signoff-base` does the same for release 1.2's configurations and layouts |
+| `make release` | the sign-off command with `--release` on both ECO configurations, on the layouts that `make signoff` built; fails unless both give SIGNOFF PASS (`make release-base` for release 1.2's) |
+| `make handoff` | GDS, netlists, SPEF, the tile's LEF and Liberty at three corners, every mode's SDC, UPF, bump table, IR maps with their worst regions and the run records in `build/handoff_eco1` (release 1.2's in `build/handoff`), with a manifest |
 
 `build/` holds every built file and may be a link to a cache folder. Set `THREADS` to pin the thread
 count, since the layout runs repeat exactly at a fixed count.
@@ -122,7 +130,35 @@ count, since the layout runs repeat exactly at a fixed count.
 
 ## Open items
 
-Nothing fails at either level. What stays open, or was not checked:
+Nothing fails at either level. Release 1.3 closed the receive force order: a force that met a receive step
+used to send a word before its release, which release 1.2's tests never applied (run mutants-tile-1); the
+new tile test applies it in every phase and fails on release 1.2's RTL (run force-order-1). What stays
+open, or was not checked:
+
+- Two points of release 1.3's outcome differ from the plan's wording. Where the forced word has to wait for
+  output room, the steps yield for one more cycle after each cycle in which the word waits with room, so that
+  the word is never decided in the cycle after a step, whose carry may still be writing the bits it reads; the
+  plan has the steps yield until the release and no longer. And a stream that stored no bit at the release
+  but has started a new run by the time the forced word is decided puts that run's first bit into the word
+  as it stands, not a 0; that bit is a held 0 unless the run started at a block's first step.
+- The forced-word flop is a plain flop outside the four scan chains, which stay as release 1.2 stitched
+  them, so scan reaches its next-state cone only through the registers around it.
+- Sign-off's frozen check at the top compares the netlist and the clock tree with release 1.2's final
+  netlist only: it takes no start that equals the final layout, and the top's DEF is release 1.2's byte for
+  byte. The ECO's cluster stage fails unless that DEF is equal, and ``make compare-release`` holds the
+  outline, pins, tile slots and bumps.
+- The ECO tile's LEF differs from release 1.2's in 30 lines of implant-layer obstruction where the new cells
+  stand. Size, pins and routing-layer obstructions are equal.
+- ``rx_bits_ready`` reaches the tile's receive decode in the same cycle, so its setup and hold arcs follow
+  the ECO (setup up to 17.1 ps smaller, hold up to 5.8 ps larger at SS, none at FF); the top was signed with
+  these views.
+- The tile bench's exact check of a force rests on its cycle model of the receive timing; with the
+  cycle-by-cycle comparison off, half of its deliberate faults pass. Three readings of the specification in
+  that model are shared with the RTL. The phase of a pending force that an enable fall or reset meets is
+  judged at the ports only. At (255, 128) no carry occurs, so the carry cases run at (120, 68), and runs of
+  176 and 254 held ones cannot be built, since the steps stop at 173 stored bits (run force-order-1).
+- Whether the cluster can present a force during a tile's step rests on the argument from the stall count
+  and on the 24 forces of the cluster bench's miss run (run force-order-2).
 
 - Release 1.1 leaves 3,520 receive-buffer bits of each tile without a gate, since every bit has an
   enable of its own in the frozen RTL, and most of the gated tile registers load on every full-rate
@@ -145,14 +181,18 @@ Nothing fails at either level. What stays open, or was not checked:
   pin (one cell on all but one of about 125 such hops).
 - The tile is 2.6 times and the top 2.3 times its planned size; the specification gives the measured
   sizes and why.
+- Release 1.3's draws are taken on the patched copies, so their numbering differs from release 1.2's. The
+  cluster's control draw has a new survivor, 93: the clamp register of tile 0 stuck at 0, so that tile's
+  clamps never close. The RTL bench runs every tile powered, so no clamp is ever needed there; the gate-level
+  isolation simulation, an own check, drives an unpowered tile and passes. No better test was added within
+  this release, whose benches are release 1.2's but for the tile's new test. Release 1.2's explanations
+  below cover the others.
 - The cluster's mutant survivors 6, 8, 14 and 28 (whole draw) and 101 and 104 (control draw) are not
   caught. 8 and 14 are equivalent, 6 and 104 need a receive stream that owes bits, which the cluster
   cannot give, 28 only runs a tile's clock while the tile is held in reset, and 101 writes a place that
   is overwritten before it is read (runs bench-2 and bench-3). The tile's control survivors 98 and 102
   are equivalent, 98 by a proof on the resolver and 102 by an inductive proof that assumes two input
   rules of the tile, which the tile bench keeps but no proof shows (run mutants-tile-1).
-- A receive force that arrives while a tile takes a receive step pops its word before it releases;
-  no run applies a force in that cycle, so the order is untested (run mutants-tile-1).
 - The cluster bench's check of a receive force rests on outcomes that do not change over the steps
   at which the force can meet the stream, and it leaves out the data of the other released streams
   (run bench-3).

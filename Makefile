@@ -66,6 +66,7 @@ include tools/tools.mk
 include flow/dm_tile.mk
 include flow/dm_cluster.mk
 include flow/eco1.mk
+include flow/eco2.mk
 include flow/pictures.mk
 include flow/checks_scan.mk
 include flow/checks.mk

@@ -1,17 +1,10 @@
-# The own checks take the signed layouts, release 1.3's ECO tile with the patched sources, unless make's command
-# line gives SIGNED_TILE_BUILD=$(TILE_BUILD), which takes them back to release 1.2's tile, cluster GDS, sources and
-# folders. The ECO's checks write to folders with the suffix below, so that both releases can be checked in one
-# build folder.
-SIGNED_SUFFIX := $(if $(filter $(abspath $(TILE_BUILD)),$(abspath $(SIGNED_TILE_BUILD))),,_eco1)
-SIGNED_ROOT := $(if $(SIGNED_SUFFIX),$(ECO_BUILD)/)
-
 SCAN_SIM_BUILD ?= $(BUILD)/sim_scan$(SIGNED_SUFFIX)
 SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
 SCAN_TILE_NETLIST ?= $(SIGNED_TILE_BUILD)/final.v
 SCAN_CLUSTER_NETLIST ?= $(firstword $(wildcard $(CLUSTER_FLOW_BUILD)/final.v) $(CLUSTER_FLOW_BUILD)/place.v)
-# the ECO adds no scan flop, so the chains are release 1.2's
-SCAN_TILE_CHAINS ?= $(TILE_BUILD)/reports/scan_chains
+# release 1.3 added no scan flop, so its chains are release 1.2's, and release 1.4's ECO writes its own report
+SCAN_TILE_CHAINS ?= $(if $(filter _eco2,$(SIGNED_SUFFIX)),$(ECO2_TILE_BUILD),$(TILE_BUILD))/reports/scan_chains
 SCAN_CLUSTER_CHAINS ?= $(CLUSTER_FLOW_BUILD)/reports/scan_chains
 SCAN_TILES := $(shell sed -n 's/^ *localparam int TILES = \([0-9]*\);.*/\1/p' rtl/dm_pkg.sv)
 SCAN_TABLE := $(SCAN_SIM_BUILD)/chains.txt
@@ -40,7 +33,9 @@ $(SCAN_TABLE): $(SCAN_TILE_CHAINS).txt $(SCAN_TILE_CHAINS).order $(SCAN_CLUSTER_
 	$(PYTHON) scripts/scan_table.py --tiles $(SCAN_TILES) \
 	  --tile-report $(SCAN_TILE_CHAINS).txt --tile-order $(SCAN_TILE_CHAINS).order \
 	  --cluster-report $(SCAN_CLUSTER_CHAINS).txt --cluster-order $(SCAN_CLUSTER_CHAINS).order \
-	  --tile-netlist $(SCAN_TILE_NETLIST) --cluster-netlist $(SCAN_CLUSTER_NETLIST) --output $@
+	  --tile-netlist $(SCAN_TILE_NETLIST) --cluster-netlist $(SCAN_CLUSTER_NETLIST) --output $@ \
+	  > $(SCAN_SIM_BUILD)/chains.log 2>&1 || { cat $(SCAN_SIM_BUILD)/chains.log; rm -f $@; exit 1; }
+	@cat $(SCAN_SIM_BUILD)/chains.log
 
 # $(call scan_runs,TILE_NETLIST,FOLDER): the shift run in four states from x, then in two states from a random start
 SCAN_BENCH := $(SIGNED_ROOT)rtl/dm_pkg.sv $(SIGNED_ROOT)tb/dm_scan_tb.sv

@@ -26,13 +26,6 @@ $(ECO_COPIES) &: $(ECO_BUILD)/sources.sum
 	$(if $(wildcard $(ECO_TB_PATCH)),patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_TB_PATCH))
 	touch $(ECO_COPIES)
 
-# The signed layouts of release 1.3: the own checks and the hand-off take the ECO's tile and the cluster's GDS
-# with that tile in it. SIGNED_TILE_BUILD=$(TILE_BUILD) on make's command line points them at release 1.2.
-SIGNED_TILE_BUILD ?= $(ECO_TILE_BUILD)
-SIGNED_CLUSTER_GDS ?= $(ECO_CLUSTER_BUILD)/final.gds
-SIGNED_CLUSTER_RTL ?= $(ECO_CLUSTER_RTL)
-SIGNED_TILE_RTL ?= $(ECO_TILE_RTL)
-
 # the patched RTL's synthesis, with release 1.2's settings and activity: the reference for equivalence
 ECO_TILE_NETLIST := $(ECO_TILE_BUILD)/synth/dm_tile.v
 

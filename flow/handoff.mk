@@ -9,7 +9,7 @@ HANDOFF_REGION_COUNT ?= 20
 # The kit has one set of extraction rules, so each level's single SPEF stands for every library corner.
 HANDOFF_RC_CORNERS := $(subst $() ,/,$(TILE_CORNERS))
 
-.PHONY: handoff signoff signoff-base release release-base
+.PHONY: handoff signoff signoff-base signoff-eco1 release release-base release-eco1
 
 # $(call handoff_row,PATH,SOURCE,TARGET,LOG,CORNERS): one file of the folder, a committed file without target and log
 handoff_row = $(strip $(1))|$(strip $(2))|$(or $(strip $(3)),-)|$(or $(strip $(4)),-)|$(or $(strip $(5)),-)
@@ -24,7 +24,8 @@ $(CLUSTER_FLOW_BUILD)/reports/scan_chains.txt $(CLUSTER_FLOW_BUILD)/reports/scan
 # $(call signed_target,TARGET,FILE): release 1.2's make target of a signed file, or for the ECO's the file itself
 signed_target = $(if $(SIGNED_SUFFIX),$(2),$(1))
 
-# tile, the signed layout with release 1.2's scan chains, which the ECO leaves as they were
+# tile, the signed layout with the chain report that goes with it: release 1.2's for releases 1.2 and 1.3, and
+# the second ECO's own for release 1.4
 HANDOFF_TILE_FINISH_LOG := $(SIGNED_TILE_BUILD)/$(if $(SIGNED_SUFFIX),eco,finish).log
 HANDOFF_TILE_ROWS := \
   $(call handoff_row,dm_tile/dm_tile.gds,$(SIGNED_TILE_BUILD)/final.gds,\
@@ -39,12 +40,13 @@ HANDOFF_TILE_ROWS := \
     $(SIGNED_TILE_BUILD)/views/dm_tile_$(corner).lib,\
     $(call signed_target,views-tile,$(SIGNED_TILE_BUILD)/views/dm_tile_$(corner).lib),\
     $(SIGNED_TILE_BUILD)/views_$(corner).log,$(corner))) \
-  $(foreach kind,txt order,$(call handoff_row,dm_tile/dm_tile.scan_chains.$(kind),\
-    $(TILE_BUILD)/reports/scan_chains.$(kind),place-tile,$(TILE_BUILD)/place.log))
+  $(foreach kind,txt order,$(call handoff_row,dm_tile/dm_tile.scan_chains.$(kind),$(SCAN_TILE_CHAINS).$(kind),\
+    $(if $(filter _eco2,$(SIGNED_SUFFIX)),$(SCAN_TILE_CHAINS).$(kind),place-tile),\
+    $(if $(filter _eco2,$(SIGNED_SUFFIX)),$(SIGNED_TILE_BUILD)/eco.log,$(TILE_BUILD)/place.log)))
 
 # cluster, its netlist with the tiles as instances, and with the ECO its GDS holding the ECO tile
 HANDOFF_CLUSTER_GDS := $(if $(SIGNED_SUFFIX),$(SIGNED_CLUSTER_GDS),$(CLUSTER_FLOW_BUILD)/final.gds)
-HANDOFF_CLUSTER_GDS_LOG := $(if $(SIGNED_SUFFIX),$(ECO_CLUSTER_BUILD),$(CLUSTER_FLOW_BUILD))/gds.log
+HANDOFF_CLUSTER_GDS_LOG := $(SIGNED_CLUSTER_BUILD)/gds.log
 HANDOFF_CLUSTER_ROWS := \
   $(call handoff_row,dm_cluster/dm_cluster.gds,$(HANDOFF_CLUSTER_GDS),\
     $(call signed_target,gds-cluster,$(HANDOFF_CLUSTER_GDS)),$(HANDOFF_CLUSTER_GDS_LOG)) \
@@ -54,7 +56,8 @@ HANDOFF_CLUSTER_ROWS := \
     $(CLUSTER_FLOW_BUILD)/finish.log,$(HANDOFF_RC_CORNERS)) \
   $(call handoff_row,dm_cluster/dm_cluster.bumps.csv,$(HANDOFF_WORK)/bumps.csv,handoff,$(HANDOFF_WORK)/bumps.log) \
   $(foreach kind,txt order,$(call handoff_row,dm_cluster/dm_cluster.scan_chains.$(kind),\
-    $(CLUSTER_FLOW_BUILD)/reports/scan_chains.$(kind),place-cluster,$(CLUSTER_FLOW_BUILD)/place.log))
+    $(CLUSTER_FLOW_BUILD)/reports/scan_chains.$(kind),place-cluster,$(CLUSTER_FLOW_BUILD)/place.log)) \
+  $(call handoff_row,dm_cluster/dm_cluster.scan_table.txt,$(SCAN_TABLE),$(SCAN_TABLE),$(SCAN_SIM_BUILD)/chains.log)
 
 # constraints of every mode with the port budgets that they source, and the power intent
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_TILE_MODES) ports,constraints/dm_tile.$(mode).sdc) \
@@ -152,7 +155,7 @@ OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x 
 # check reads its report.
 SIGNOFF_TILE := dm_tile$(SIGNED_SUFFIX)
 SIGNOFF_CLUSTER := dm_cluster$(SIGNED_SUFFIX)
-SIGNOFF_SOURCES := $(if $(SIGNED_SUFFIX),$(ECO_COPIES) $(SIGNED_TILE_BUILD)/synth/dm_tile.v)
+SIGNOFF_SOURCES := $(if $(SIGNED_SUFFIX),$(ECO_COPIES) $(ECO_TILE_NETLIST))
 
 signoff: $(HANDOFF_VIEWS) $(SIGNOFF_SOURCES)
 	signoff run signoff/$(SIGNOFF_TILE).toml -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_TILE)
@@ -161,9 +164,12 @@ signoff: $(HANDOFF_VIEWS) $(SIGNOFF_SOURCES)
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  exit $$status
 
-# release 1.2 as it was signed: its base configurations, its own checks and its hand-off
+# releases 1.2 and 1.3 as they were signed: their configurations, their own checks and their hand-offs
 signoff-base:
 	$(MAKE) --no-print-directory signoff SIGNED_TILE_BUILD=$(TILE_BUILD)
+
+signoff-eco1:
+	$(MAKE) --no-print-directory signoff SIGNED_TILE_BUILD=$(ECO_TILE_BUILD)
 
 # the release bars on the layouts that make signoff built, level by level; only SIGNOFF PASS at both passes
 release_level = signoff run signoff/$(1).toml $(2) --release -j $(THREADS) --out $(BUILD)/release/$(1) \
@@ -180,25 +186,35 @@ release:
 release-base:
 	$(MAKE) --no-print-directory release SIGNED_TILE_BUILD=$(TILE_BUILD)
 
+release-eco1:
+	$(MAKE) --no-print-directory release SIGNED_TILE_BUILD=$(ECO_TILE_BUILD)
+
 # drop-in views against a build folder of an earlier release (make compare-release RELEASE_BUILD=...): the tile's
 # LEF, its netlist and DEF apart from the ECO's cells, their nets and fill, the tile cell of the cluster's GDS against
 # the tile's GDS, and the cluster's outline, pins, tile slots and bumps
 # The views are compared as they stand in both folders, so the comparison never starts a layout run and a missing
-# view fails. The ECO may add, remove or resize at most 20 logic cells, and no logic cell outside it may move.
+# view fails. The release compared is release 1.3, whose tile and hand-off stand in the ECO's folders; for release
+# 1.2, give RELEASE_TILE_BUILD=RELEASE_BUILD/dm_tile, RELEASE_HANDOFF=RELEASE_BUILD/handoff, RELEASE_CLUSTER_GDS and
+# COMPARE_LOGIC_BOUND=20 as well. Release 1.4's ECO may add, remove or resize at most 8 logic cells, and no logic
+# cell outside it may move.
 COMPARE_BUILD := $(BUILD)/compare_release
+RELEASE_TILE_BUILD ?= $(RELEASE_BUILD)/eco1/dm_tile
+RELEASE_HANDOFF ?= $(RELEASE_BUILD)/handoff_eco1
+RELEASE_CLUSTER_GDS ?= $(RELEASE_BUILD)/eco1/dm_cluster/final.gds
+COMPARE_LOGIC_BOUND ?= 8
 # $(call compare_views,LEF,CLUSTER_DEF,BUMPS,HANDOFF_BUMPS,NETLIST,TILE_DEF,TILE_GDS,CLUSTER_GDS,REPORT)
 compare_views = $(PYTHON) scripts/compare_views.py \
-  --release-lef $(RELEASE_BUILD)/dm_tile/views/dm_tile.lef --lef $(1) \
+  --release-lef $(RELEASE_TILE_BUILD)/views/dm_tile.lef --lef $(1) \
   --release-def $(RELEASE_BUILD)/dm_cluster/final.def --def $(2) \
   --release-bumps $(RELEASE_BUILD)/dm_cluster/bumps.csv --bumps $(3) \
-  $(addprefix --release-handoff-bumps ,$(wildcard $(RELEASE_BUILD)/handoff/dm_cluster/dm_cluster.bumps.csv)) \
+  $(addprefix --release-handoff-bumps ,$(wildcard $(RELEASE_HANDOFF)/dm_cluster/dm_cluster.bumps.csv)) \
   $(addprefix --handoff-bumps ,$(wildcard $(4))) \
-  --release-tile-netlist $(RELEASE_BUILD)/dm_tile/final.v --tile-netlist $(5) \
-  --release-tile-def $(RELEASE_BUILD)/dm_tile/final.def --tile-def $(6) --logic-bound 20 \
+  --release-tile-netlist $(RELEASE_TILE_BUILD)/final.v --tile-netlist $(5) \
+  --release-tile-def $(RELEASE_TILE_BUILD)/final.def --tile-def $(6) --logic-bound $(COMPARE_LOGIC_BOUND) \
   --tile-gds $(7) --cluster-gds $(8) --report $(9)
 need_release_build = $(if $(RELEASE_BUILD),,$(error $@: set RELEASE_BUILD to a build folder of the release compared))
 
-.PHONY: compare-release test-compare-release
+.PHONY: compare-release test-compare-release test-compare-release-tile-gds
 compare-release:
 	$(need_release_build)
 	@mkdir -p $(COMPARE_BUILD)
@@ -206,12 +222,29 @@ compare-release:
 	  $(CLUSTER_FLOW_BUILD)/bumps.csv,$(HANDOFF)/dm_cluster/dm_cluster.bumps.csv,$(SIGNED_TILE_BUILD)/final.v,\
 	  $(SIGNED_TILE_BUILD)/final.def,$(SIGNED_TILE_BUILD)/final.gds,$(SIGNED_CLUSTER_GDS),\
 	  $(COMPARE_BUILD)/tile_changes.txt)
-	$(call compare_liberty,$(RELEASE_BUILD)/dm_tile/views,$(SIGNED_TILE_BUILD)/views)
+	$(call compare_liberty,$(RELEASE_TILE_BUILD)/views,$(SIGNED_TILE_BUILD)/views)
+
+# The signed tile against the cluster GDS of the release compared, whose tile cell is that release's tile: the
+# comparison must fail on the tile cell, so that a cluster streamed with the older tile cannot pass.
+test-compare-release-tile-gds:
+	$(need_release_build)
+	@mkdir -p $(COMPARE_BUILD)
+	@status=0; $(call compare_views,$(SIGNED_TILE_BUILD)/views/dm_tile.lef,$(CLUSTER_FLOW_BUILD)/final.def,\
+	  $(CLUSTER_FLOW_BUILD)/bumps.csv,$(HANDOFF)/dm_cluster/dm_cluster.bumps.csv,$(SIGNED_TILE_BUILD)/final.v,\
+	  $(SIGNED_TILE_BUILD)/final.def,$(SIGNED_TILE_BUILD)/final.gds,$(RELEASE_CLUSTER_GDS),\
+	  $(COMPARE_BUILD)/older_tile_changes.txt) > $(COMPARE_BUILD)/older_tile.log 2>&1 || status=$$?; \
+	  grep '^tile in cluster GDS: ' $(COMPARE_BUILD)/older_tile.log | head -n 5; \
+	  if [ $$status != 1 ] || ! grep -q '^tile in cluster GDS: ' $(COMPARE_BUILD)/older_tile.log; then \
+	    cat $(COMPARE_BUILD)/older_tile.log; echo "view comparison: the older tile in the cluster GDS was not caught"; exit 1; fi
+	@echo "view comparison: the older tile in the cluster GDS was caught"
 
 # The release against itself must pass, its cluster GDS with its own tile GDS. Each bad copy must fail on its own
 # fault: the LEF with the first pin rectangle moved by two M5 tracks, the netlist with a BUFx2 made a BUFx3 that its
 # DEF does not have, the DEF with the first logic cell moved by one site, the netlist with 21 logic cells added, and
 # the cluster GDS with a box added to the tile cell.
+test-compare-release: RELEASE_TILE_BUILD = $(RELEASE_BUILD)/dm_tile
+test-compare-release: RELEASE_HANDOFF = $(RELEASE_BUILD)/handoff
+test-compare-release: COMPARE_LOGIC_BOUND = 20
 test-compare-release:
 	$(need_release_build)
 	@mkdir -p $(COMPARE_BUILD)

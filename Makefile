@@ -70,6 +70,7 @@ include flow/eco2.mk
 include flow/pictures.mk
 include flow/checks_scan.mk
 include flow/checks.mk
+include flow/checks_full_scan.mk
 include flow/checks_gates.mk
 include flow/checks_ir.mk
 include flow/checks_flat.mk

@@ -112,4 +112,4 @@ test-sim-reset-x: $(RESET_X_BENCH) $(CHECK_CASES)/reset_x/valid_no_reset.sed
 
 # bad inputs of the two scripts
 test-checks:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_clamps.py tests/test_check_slvt.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_clamps.py tests/test_check_slvt.py tests/test_check_full_scan.py

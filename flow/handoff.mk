@@ -148,7 +148,7 @@ handoff: $(filter-out $(IR_BUILD)/%,$(HANDOFF_FILES)) scripts/handoff_manifest.p
 # A failed sign-off stops the run, and an open verdict lists its pending rows. The hand-off comes last, so that it
 # takes the drop maps of this run.
 OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x sim-scan check-flat-timing check-ir \
-  check-clock-gates check-clock-tree check-top-tree
+  check-clock-gates check-clock-tree check-top-tree check-full-scan
 
 # Sign-off takes the ECO's configurations, which also read the patched sources and their synthesis, unless
 # SIGNED_TILE_BUILD=$(TILE_BUILD) asks for release 1.2's. The tile's run comes first, since the cluster's level

@@ -66,3 +66,19 @@ dm_tile_eco1,setup_slack_ns,0.05255
 dm_tile_eco1,synth_cells,63300
 dm_tile_eco1,timed_endpoints,38824
 dm_tile_eco1,wire_length_um,218905
+dm_tile_eco2,bench_cycles,2141
+dm_tile_eco2,bench_rx_amplitudes_per_lane_cycle,1
+dm_tile_eco2,bench_tx_amplitudes_per_lane_cycle,1
+dm_tile_eco2,cell_area_um2,9019.44
+dm_tile_eco2,core_area_um2,15627.5
+dm_tile_eco2,die_area_um2,15898.7
+dm_tile_eco2,excepted_endpoints,0
+dm_tile_eco2,exceptions,2
+dm_tile_eco2,hold_slack_ns,0.010382
+dm_tile_eco2,logic_cells_changed,1
+dm_tile_eco2,period_ns,1.176
+dm_tile_eco2,power_mw,33.9864
+dm_tile_eco2,setup_slack_ns,0.05255
+dm_tile_eco2,synth_cells,63300
+dm_tile_eco2,timed_endpoints,38826
+dm_tile_eco2,wire_length_um,218908

@@ -12,7 +12,8 @@ CHECK_TILE_DEF ?= $(if $(SIGNED_SUFFIX),$(SIGNED_TILE_BUILD)/final.def,$(firstwo
 CHECK_TILE_LEF ?= $(SIGNED_TILE_BUILD)/views/dm_tile.lef
 CHECK_CELL_LEFS := $(foreach letter,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(letter)_1x_220121a.lef)
 
-.PHONY: check-clamps check-slvt sim-isolation sim-reset-x test-checks test-sim-isolation test-sim-reset-x
+.PHONY: check-clamps check-slvt sim-isolation sim-reset-x test-checks test-sim-isolation test-sim-isolation-clamp0 \
+  test-sim-reset-x
 
 # tile outputs that reach the top's logic before a clamp
 check-clamps:
@@ -34,11 +35,15 @@ $(CHECKS_BUILD)/models/asap7_%.v: $(CHECK_KIT_MODELS)
 	@mkdir -p $(@D)
 	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
-# isolation: the cluster netlist with unpowered tiles, bypass traffic in both formats while isolated
+# isolation: the cluster netlist with unpowered tiles, bypass traffic in both formats while isolated, each tile's
+# outputs noisy and then unknown in turn while the others are quiet, then all tiles together. The same command file
+# runs in Icarus (simulate_gates, isolation.log) and in the main simulator (simulate, isolation_main.log); each run
+# leaves its exit status beside its log, and both must pass.
 ISOLATION_NETLIST ?= $(CHECK_CLUSTER_NETLIST)
 ISOLATION_BUILD ?= $(CHECKS_BUILD)/isolation
 ISOLATION_BENCH := $(SIGNED_ROOT)tb/dm_tile_unpowered.sv $(SIGNED_ROOT)tb/dm_isolation_tb.sv
 ISOLATION_ARGUMENTS ?= +test=isolation +words=200
+ISOLATION_LOGS := isolation isolation_main
 
 define isolation_run
 	@mkdir -p $(1)
@@ -49,26 +54,66 @@ define isolation_run
 	  $(ISOLATION_BENCH) > $(1)/files.f
 	-$(call simulate_gates,dm_isolation_tb,$(1)/files.f,$(1),$(ISOLATION_ARGUMENTS),$(1)/isolation.log); \
 	  echo $$? > $(1)/isolation.exit
+	-$(call simulate,dm_isolation_tb,-f $(1)/files.f,$(ISOLATION_ARGUMENTS),$(1)/isolation_main.log); \
+	  echo $$? > $(1)/isolation_main.exit
 endef
 
+# the phases and the last lines of each log
+ISOLATION_SUMMARY := ^(cycle [0-9]+: (scan load|clamps set|each tile|VDD_DM|64QAM|16QAM)|cycles |isolation (PASS|FAIL))
+
+sim-isolation: THREADS := $(CHECK_THREADS)
 sim-isolation: $(ISOLATION_BENCH) $(CHECK_FLAVOUR_MODELS)
 	$(call isolation_run,$(ISOLATION_BUILD),$(ISOLATION_NETLIST))
-	@if [ "$$(cat $(ISOLATION_BUILD)/isolation.exit)" != 0 ] || ! grep -qx 'isolation PASS' $(ISOLATION_BUILD)/isolation.log; then \
-	  tail -n 40 $(ISOLATION_BUILD)/isolation.log; echo "isolation simulation failed, see $(ISOLATION_BUILD)/isolation.log"; \
-	  exit 1; fi
-	@grep -E '^(cycle|cycles) ' $(ISOLATION_BUILD)/isolation.log; grep -x 'isolation PASS' $(ISOLATION_BUILD)/isolation.log
+	@status=0; for log in $(ISOLATION_LOGS); do \
+	  if [ "$$(cat $(ISOLATION_BUILD)/$$log.exit)" != 0 ] || ! grep -qx 'isolation PASS' $(ISOLATION_BUILD)/$$log.log; then \
+	    tail -n 40 $(ISOLATION_BUILD)/$$log.log; grep -m 3 '^error: ' $(ISOLATION_BUILD)/$$log.log; \
+	    echo "isolation simulation failed, see $(ISOLATION_BUILD)/$$log.log"; status=1; fi; \
+	  done; exit $$status
+	@for log in $(ISOLATION_LOGS); do echo "$$log.log:"; grep -E '$(ISOLATION_SUMMARY)' $(ISOLATION_BUILD)/$$log.log; done
 
-# bad input: every clamp cell held open, so the unpowered tiles' unknowns must reach the top
+# bad input: every clamp cell held open, so the unpowered tiles' unknowns must reach the top in both simulators
 ISOLATION_BAD_BUILD := $(ISOLATION_BUILD)/open_clamps
 
+test-sim-isolation: THREADS := $(CHECK_THREADS)
 test-sim-isolation: $(ISOLATION_BENCH) $(CHECK_FLAVOUR_MODELS) $(CHECK_CASES)/isolation/open_clamps.sed
 	@mkdir -p $(ISOLATION_BAD_BUILD)
 	sed -f $(CHECK_CASES)/isolation/open_clamps.sed $(ISOLATION_NETLIST) > $(ISOLATION_BAD_BUILD)/dm_cluster.v
 	$(call isolation_run,$(ISOLATION_BAD_BUILD),$(ISOLATION_BAD_BUILD)/dm_cluster.v)
-	@if [ "$$(cat $(ISOLATION_BAD_BUILD)/isolation.exit)" != 0 ] || grep -qx 'isolation PASS' $(ISOLATION_BAD_BUILD)/isolation.log \
-	    || ! grep -q '^unknown flop ' $(ISOLATION_BAD_BUILD)/isolation.log; then \
-	  tail -n 40 $(ISOLATION_BAD_BUILD)/isolation.log; echo "isolation simulation: open clamps were not caught"; exit 1; fi
-	@grep -m 3 '^error' $(ISOLATION_BAD_BUILD)/isolation.log; echo "isolation simulation: open clamps caught"
+	@status=0; for log in $(ISOLATION_LOGS); do \
+	  if [ "$$(cat $(ISOLATION_BAD_BUILD)/$$log.exit)" != 0 ] || grep -qx 'isolation PASS' $(ISOLATION_BAD_BUILD)/$$log.log \
+	      || ! grep -q '^unknown flop ' $(ISOLATION_BAD_BUILD)/$$log.log; then \
+	    tail -n 40 $(ISOLATION_BAD_BUILD)/$$log.log; echo "isolation simulation: open clamps were not caught in $$log.log"; \
+	    status=1; \
+	  else echo "$$log.log:"; grep -m 3 '^error' $(ISOLATION_BAD_BUILD)/$$log.log; fi; \
+	  done; exit $$status
+	@echo "isolation simulation: open clamps caught in both simulators"
+
+# bad input for the cluster's mutant 93 (clamp_local[0] stuck at 0): tile 0's clamp enable tied low in a copy of the
+# netlist, so that its clamps pass whatever the power control asks. Each simulator must run to its end and fail, with
+# its first error in tile 0's noise phase on the tile chains, the overflow count changed there, and unknown flops of
+# the top once tile 0 drives unknowns.
+ISOLATION_CLAMP0_BUILD := $(ISOLATION_BUILD)/clamp0_enable_low
+ISOLATION_CLAMP0_FIRST := ^error: cycle [0-9]+: tile 0 noise: tile chains not 0 with the clamps set
+ISOLATION_CLAMP0_COUNT := ^error: cycle [0-9]+: tile 0 noise: RX_OVERFLOW reads
+ISOLATION_CLAMP0_FLOPS := ^error: cycle [0-9]+: tile 0 unknown: [0-9]+ of [0-9]+ flops of the top are unknown
+
+test-sim-isolation-clamp0: THREADS := $(CHECK_THREADS)
+test-sim-isolation-clamp0: $(ISOLATION_BENCH) $(CHECK_FLAVOUR_MODELS) $(CHECK_CASES)/isolation/clamp_enable_low.py
+	@mkdir -p $(ISOLATION_CLAMP0_BUILD)
+	$(PYTHON) $(CHECK_CASES)/isolation/clamp_enable_low.py $(ISOLATION_NETLIST) $(ISOLATION_CLAMP0_BUILD)/dm_cluster.v \
+	  --tile 0
+	$(call isolation_run,$(ISOLATION_CLAMP0_BUILD),$(ISOLATION_CLAMP0_BUILD)/dm_cluster.v)
+	@status=0; for log in $(ISOLATION_LOGS); do \
+	  file=$(ISOLATION_CLAMP0_BUILD)/$$log.log; \
+	  if [ "$$(cat $(ISOLATION_CLAMP0_BUILD)/$$log.exit)" != 0 ] || grep -qx 'isolation PASS' $$file \
+	      || ! grep -q '^isolation FAIL' $$file || ! grep -m 1 '^error: ' $$file | grep -Eq '$(ISOLATION_CLAMP0_FIRST)' \
+	      || ! grep -Eq '$(ISOLATION_CLAMP0_COUNT)' $$file || ! grep -Eq '$(ISOLATION_CLAMP0_FLOPS)' $$file; then \
+	    tail -n 40 $$file; echo "isolation simulation: tile 0's clamp enable tied low was not caught in $$log.log"; \
+	    status=1; \
+	  else echo "$$log.log:"; grep -m 1 -E '$(ISOLATION_CLAMP0_FIRST)' $$file; grep -m 1 -E '$(ISOLATION_CLAMP0_COUNT)' $$file; \
+	    grep -m 1 -E '$(ISOLATION_CLAMP0_FLOPS)' $$file; grep -x 'isolation FAIL.*' $$file; fi; \
+	  done; exit $$status
+	@echo "isolation simulation: tile 0's clamp enable tied low caught in both simulators"
 
 # four states: no control output unknown after the shortest reset, through power-up, shaped traffic and a
 # second reset

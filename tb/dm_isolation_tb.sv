@@ -7,8 +7,10 @@ module dm_isolation_tb;
   import dm_ref_pkg::LANES;
   import dm_ref_pkg::BUS_BITS;
   import dm_ref_pkg::CLUSTER_LANES;
+  import dm_ref_pkg::TILES;
 
   localparam int SCAN_CHAINS = 37;
+  localparam int TILE_CHAINS = 4;
   localparam int WORDS = 4096;
   localparam real PERIOD_NS = 1.176;
   localparam real RING_PERIOD_NS = 10.0;
@@ -19,6 +21,7 @@ module dm_isolation_tb;
   localparam logic [5:0] ADDRESS_CTRL = 6'h00;
   localparam logic [5:0] ADDRESS_APPLY = 6'h03;
   localparam logic [5:0] ADDRESS_STATUS = 6'h04;
+  localparam logic [5:0] ADDRESS_RX_OVERFLOW = 6'h07;
   localparam int CTRL_ENABLE = 1;
   localparam int CTRL_BYPASS = 2;
   localparam int CTRL_FORMAT64 = 4;
@@ -53,8 +56,12 @@ module dm_isolation_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire  [SCAN_CHAINS-1:0] scan_out;
 
-  // the tiles' supply, read by the unpowered tile model
-  logic vdd_dm_on = 1'b1;
+  // The tiles' supply and what each unpowered tile drives, read by the unpowered tile model: an unpowered
+  // tile drives every output unknown, or with tile_noisy set the known noise of tile_noise, new every cycle.
+  // A powered tile drives its outputs low.
+  logic [TILES-1:0]       tile_off = '0;
+  logic [TILES-1:0]       tile_noisy = '0;
+  logic [TILES-1:0][63:0] tile_noise = '0;
 
   dm_cluster dut (
     .clk(clk),
@@ -131,15 +138,23 @@ module dm_isolation_tb;
   bit    watch_ring = 1'b0;
   bit    watch_after_reset = 1'b0;
   bit    watch_flops = 1'b0;
+  bit    watch_scan = 1'b0;
   bit    expect_isolated = 1'b0;
   bit    traffic_on = 1'b0;
   int    unknown_output_cycles = 0;
   int    unknown_flop_cycles = 0;
+  int    scan_fault_cycles = 0;
+  string phase = "";
 
+  // each message names the phase of the run, which says what the tiles drive
   task automatic fail(input string message);
     errors = errors + 1;
     if (errors <= 40) begin
-      $display("error: cycle %0d: %s", cycle, message);
+      if (phase != "") begin
+        $display("error: cycle %0d: %s: %s", cycle, phase, message);
+      end else begin
+        $display("error: cycle %0d: %s", cycle, message);
+      end
     end
   endtask
 
@@ -191,6 +206,14 @@ module dm_isolation_tb;
                        fr_in_ready, fr_out_valid, fec_out_valid, fec_in_ready, pwr_iso_ack, ring_out_valid,
                        (^fr_out_data) === 1'bx ? "unknown" : "known", (^fec_out_data) === 1'bx ? "unknown" : "known",
                        (^ring_out_data) === 1'bx ? "unknown" : "known", (^scan_out) === 1'bx ? "unknown" : "known"));
+      end
+    end
+    // with the clamps set, every tile chain's scan_out is held at 0, whatever its tile drives
+    if (watch_scan && scan_out[TILES*TILE_CHAINS-1:0] !== '0) begin
+      scan_fault_cycles = scan_fault_cycles + 1;
+      if (scan_fault_cycles <= 5) begin
+        fail($sformatf("tile chains not 0 with the clamps set: scan_out[%0d:0] is %b (%s)", TILES * TILE_CHAINS - 1,
+                       scan_out[TILES*TILE_CHAINS-1:0], chains_by_tile(scan_out[TILES*TILE_CHAINS-1:0])));
       end
     end
     if (watch_controls && (^{fr_in_ready, fr_out_valid, fec_out_valid, fec_in_ready, pwr_iso_ack}) === 1'bx) begin
@@ -282,7 +305,22 @@ module dm_isolation_tb;
     end
     fec_out_ready <= traffic_on && $urandom_range(0, 99) < 75;
     fr_out_ready <= traffic_on && $urandom_range(0, 99) < 75;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_noise[tile] <= {$urandom, $urandom};
+    end
   end
+
+  // the tiles whose chains are not 0, for a message
+  function automatic string chains_by_tile(input logic [TILES*TILE_CHAINS-1:0] chains);
+    string text;
+    text = "";
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (chains[tile*TILE_CHAINS +: TILE_CHAINS] !== '0) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("tile %0d %b", tile, chains[tile*TILE_CHAINS +: TILE_CHAINS])};
+      end
+    end
+    return text;
+  endfunction
 
   // ring driver and response collector
   logic [8:0] ring_beats [0:63];
@@ -440,8 +478,8 @@ module dm_isolation_tb;
   endtask
 
   task automatic finish_run();
-    $display("cycles %0d, framer words %0d, fec words %0d, cycles with unknown outputs %0d, with unknown flops %0d",
-             cycle, framer_seen, fec_seen, unknown_output_cycles, unknown_flop_cycles);
+    $display("cycles %0d, framer words %0d, fec words %0d, cycles with unknown outputs %0d, with unknown flops %0d, with tile chains not 0 %0d",
+             cycle, framer_seen, fec_seen, unknown_output_cycles, unknown_flop_cycles, scan_fault_cycles);
     if (errors == 0) begin
       $display("%s PASS", test_name);
     end else begin
@@ -450,14 +488,43 @@ module dm_isolation_tb;
     $finish;
   endtask
 
-  // bypass traffic while the tiles are unpowered
+  // what the tiles drive from the next edge on, and the phase that the messages name
+  task automatic tiles_drive(input logic [TILES-1:0] off, input logic [TILES-1:0] noisy, input string name);
+    @(clk_drive);
+    tile_off = off;
+    tile_noisy = noisy;
+    phase = name;
+    $display("cycle %0d: %s", cycle, name);
+  endtask
+
+  // the overflow count, read over the ring like STATUS, unknown bits kept
+  task automatic read_overflow(output logic [15:0] value);
+    ring_access(1'b0, ADDRESS_RX_OVERFLOW, 16'h0000, value);
+  endtask
+
+  task automatic check_overflow(input logic [15:0] expected);
+    logic [15:0] value;
+    read_overflow(value);
+    if (value !== expected) begin
+      fail($sformatf("RX_OVERFLOW reads %h with the clamps set, %h before the tiles went off", value, expected));
+    end
+  endtask
+
+  // Bypass traffic while the tiles are unpowered: each tile's outputs noisy and then unknown in turn while
+  // the others are quiet, then all tiles together. Noise comes first, so that a tile whose clamps do not
+  // close shows in the tile chains and the overflow count before its unknowns reach the flops.
   task automatic isolation_test();
     int status;
     int words;
+    int tile_words;
     int scan_cycles;
+    logic [15:0] overflow;
     words = 200;
+    tile_words = 16;
     scan_cycles = 3000;
     if ($value$plusargs("words=%d", words)) begin
+    end
+    if ($value$plusargs("tile_words=%d", tile_words)) begin
     end
     if ($value$plusargs("scan_cycles=%d", scan_cycles)) begin
     end
@@ -484,16 +551,35 @@ module dm_isolation_tb;
     apply_control(CTRL_ENABLE | CTRL_BYPASS | CTRL_FORMAT64);
     wait_status(STATUS_ENABLED, STATUS_ENABLED, "the enable");
 
+    // From here on the clamps are set: the tile chains read 0, the overflow count stays as it is, and no
+    // flop of the top becomes unknown.
     pwr_iso_req = 1'b1;
     wait_ack(1'b1, 200);
-    vdd_dm_on = 1'b0;
     expect_isolated = 1'b1;
-    $display("cycle %0d: VDD_DM off", cycle);
+    watch_scan = 1'b1;
     wait_status(STATUS_ACK | STATUS_CLAMPS, STATUS_ACK | STATUS_CLAMPS, "the clamps");
+    read_overflow(overflow);
+    if ((^overflow) === 1'bx) begin
+      fail($sformatf("RX_OVERFLOW reads %h before any tile went off", overflow));
+    end
+    $display("cycle %0d: clamps set, RX_OVERFLOW %h", cycle, overflow);
 
     format64 = 1'b1;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tiles_drive(TILES'(1) << tile, TILES'(1) << tile, $sformatf("tile %0d noise", tile));
+      run_words(tile_words);
+      check_overflow(overflow);
+      tiles_drive(TILES'(1) << tile, '0, $sformatf("tile %0d unknown", tile));
+      run_words(tile_words);
+      check_overflow(overflow);
+    end
+    $display("cycle %0d: each tile apart, %0d framer words checked", cycle, framer_seen);
+
+    tiles_drive('1, '0, "all tiles unknown");
+    $display("cycle %0d: VDD_DM off", cycle);
     run_words(words);
     $display("cycle %0d: 64QAM bypass, %0d framer words checked", cycle, framer_seen);
+    check_overflow(overflow);
 
     apply_control(CTRL_BYPASS);
     wait_status(STATUS_ENABLED, 0, "the enable to fall");
@@ -502,10 +588,17 @@ module dm_isolation_tb;
     wait_status(STATUS_ENABLED, STATUS_ENABLED, "the enable");
     run_words(words);
     $display("cycle %0d: 16QAM bypass, %0d framer words checked", cycle, framer_seen);
+    check_overflow(overflow);
+
+    tiles_drive('1, '1, "all tiles noise");
+    run_words(words);
+    $display("cycle %0d: 16QAM bypass, %0d framer words checked", cycle, framer_seen);
 
     wait_status(STATUS_ACK | STATUS_CLAMPS | STATUS_ENABLED, STATUS_ACK | STATUS_CLAMPS | STATUS_ENABLED,
                 "the isolated state");
     wait_cycles(50);
+    check_overflow(overflow);
+    phase = "";
   endtask
 
   // control outputs from the first cycle after the shortest reset, through power-up, shaped traffic and a

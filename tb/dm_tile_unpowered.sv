@@ -3,8 +3,10 @@
 `define DM_REF_SIZES_ONLY
 `include "tb/dm_ref_pkg.sv"
 
-// An unpowered tile drives every output unknown. While VDD_DM is on it stands idle in reset, with its
-// outputs low.
+// An unpowered tile drives every output unknown, or, where the bench asks for it, known noise that changes
+// every cycle. While its supply is on it stands idle in reset, with its outputs low. The bench sets each
+// tile apart (dm_isolation_tb.tile_off, tile_noisy, tile_noise), and the model finds its own place from
+// its instance name, g_tile[t].u_tile in the RTL and \g_tile[t].u_tile in the netlist.
 module dm_tile
   import dm_ref_pkg::TILE_BITS;
 (
@@ -33,15 +35,33 @@ module dm_tile
   output wire [3:0]           scan_out
 );
 
-  wire powered = dm_isolation_tb.vdd_dm_on;
+  localparam int OUTPUTS = 2 * TILE_BITS + 5 + 4;
 
-  assign tx_bits_ready = powered ? 1'b0 : 1'bx;
-  assign tx_amp_data = powered ? {TILE_BITS{1'b0}} : {TILE_BITS{1'bx}};
-  assign tx_amp_valid = powered ? 1'b0 : 1'bx;
-  assign rx_amp_ready = powered ? 1'b0 : 1'bx;
-  assign rx_bits_data = powered ? {TILE_BITS{1'b0}} : {TILE_BITS{1'bx}};
-  assign rx_bits_valid = powered ? 1'b0 : 1'bx;
-  assign stat_rx_overflow = powered ? 1'b0 : 1'bx;
-  assign scan_out = powered ? 4'd0 : 4'bx;
+  // the tile's place, -1 (powered) until the name is read
+  int index = -1;
+  string path;
+  string digit;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int place = 0; place + 7 < path.len(); place++) begin
+      if (path.substr(place, place + 6) == "g_tile[") begin
+        digit = path.substr(place + 7, place + 7);
+        index = digit.atoi();
+      end
+    end
+    if (index < 0) begin
+      $display("error: unpowered tile model %s: no g_tile[t] in the name", path);
+      $finish;
+    end
+  end
+
+  wire               off = index >= 0 && dm_isolation_tb.tile_off[index] === 1'b1;
+  wire               noisy = index >= 0 && dm_isolation_tb.tile_noisy[index] === 1'b1;
+  wire [63:0]        noise = index >= 0 ? dm_isolation_tb.tile_noise[index] : 64'd0;
+  wire [OUTPUTS-1:0] level = !off ? {OUTPUTS{1'b0}} : noisy ? noise[OUTPUTS-1:0] : {OUTPUTS{1'bx}};
+
+  assign {scan_out, stat_rx_overflow, rx_bits_valid, rx_bits_data, rx_amp_ready, tx_amp_valid, tx_amp_data,
+          tx_bits_ready} = level;
 
 endmodule

@@ -136,12 +136,13 @@ check:
 check-model:
 	python3 -m pytest -q -p no:cacheprovider model tests
 
-# the function checks take release 1.3's RTL and benches, the patched copies
-check-function-tile: eco1-sources
-	signoff run signoff/dm_tile_eco1.toml --only $(CI_FUNCTION) -j $(CI_THREADS_TILE) --out $(CI_BUILD)/dm_tile.function
+# the function checks take release 1.4's sources: release 1.3's patched RTL and benches, and the cluster bench
+# with its clamp test
+check-function-tile: eco2-sources
+	signoff run signoff/dm_tile_eco2.toml --only $(CI_FUNCTION) -j $(CI_THREADS_TILE) --out $(CI_BUILD)/dm_tile.function
 
-check-function-cluster: eco1-sources
-	signoff run signoff/dm_cluster_eco1.toml -D build=$(BUILD) --only $(CI_FUNCTION) -j $(CI_THREADS_CLUSTER) \
+check-function-cluster: eco2-sources
+	signoff run signoff/dm_cluster_eco2.toml -D build=$(BUILD) --only $(CI_FUNCTION) -j $(CI_THREADS_CLUSTER) \
 	  --out $(CI_BUILD)/dm_cluster.function
 
 check-layout:

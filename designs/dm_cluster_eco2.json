@@ -60,8 +60,8 @@
   "bench": {
     "top": "dm_cluster_tb",
     "files": [
-      "build/eco1/tb/dm_ref_pkg.sv",
-      "build/eco1/tb/dm_cluster_tb.sv"
+      "build/eco2/tb/dm_ref_pkg.sv",
+      "build/eco2/tb/dm_cluster_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=corrupt",
       "+test=ring",
-      "+test=reenable"
+      "+test=reenable",
+      "+test=clamp_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,6 +4,23 @@ ECO2_BUILD := $(BUILD)/eco2
 ECO2_TILE_BUILD := $(ECO2_BUILD)/dm_tile
 ECO2_CLUSTER_BUILD := $(ECO2_BUILD)/dm_cluster
 
+# release 1.3's patched sources with the cluster bench's clamp test, patched in a copy of their own
+ECO2_TB_PATCH := eco/clamp_test.tb.patch
+ECO2_COPIES := $(addprefix $(ECO2_BUILD)/,$(ECO_SOURCES))
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_COPIES)
+
+$(ECO2_BUILD)/sources.sum: $(ECO_COPIES) $(ECO2_TB_PATCH) FORCE
+	$(call content_sum,)
+
+$(ECO2_COPIES) &: $(ECO2_BUILD)/sources.sum
+	rm -rf $(ECO2_BUILD)/rtl $(ECO2_BUILD)/tb
+	mkdir -p $(ECO2_BUILD)
+	cp -r $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $(ECO2_BUILD)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO2_BUILD) < $(ECO2_TB_PATCH)
+	touch $(ECO2_COPIES)
+
 # The signed layouts: release 1.4's tile and the cluster's GDS with it in every slot, with release 1.3's patched
 # sources. SIGNED_TILE_BUILD=$(ECO_TILE_BUILD) on make's command line takes the own checks, sign-off and the
 # hand-off back to release 1.3, and SIGNED_TILE_BUILD=$(TILE_BUILD) to release 1.2, each with folders of its own.
@@ -13,7 +30,7 @@ SIGNED_SUFFIX := $(if $(call signed_release,$(ECO2_TILE_BUILD)),_eco2,$(if $(cal
 SIGNED_CLUSTER_BUILD := $(strip $(if $(call signed_release,$(ECO2_TILE_BUILD)),$(ECO2_CLUSTER_BUILD),\
   $(if $(call signed_release,$(ECO_TILE_BUILD)),$(ECO_CLUSTER_BUILD),$(CLUSTER_FLOW_BUILD))))
 SIGNED_CLUSTER_GDS ?= $(SIGNED_CLUSTER_BUILD)/final.gds
-SIGNED_ROOT := $(if $(SIGNED_SUFFIX),$(ECO_BUILD)/)
+SIGNED_ROOT := $(if $(filter _eco2,$(SIGNED_SUFFIX)),$(ECO2_BUILD)/,$(if $(SIGNED_SUFFIX),$(ECO_BUILD)/))
 SIGNED_CLUSTER_RTL ?= $(ECO_CLUSTER_RTL)
 SIGNED_TILE_RTL ?= $(ECO_TILE_RTL)
 

@@ -155,7 +155,7 @@ OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x 
 # check reads its report.
 SIGNOFF_TILE := dm_tile$(SIGNED_SUFFIX)
 SIGNOFF_CLUSTER := dm_cluster$(SIGNED_SUFFIX)
-SIGNOFF_SOURCES := $(if $(SIGNED_SUFFIX),$(ECO_COPIES) $(ECO_TILE_NETLIST))
+SIGNOFF_SOURCES := $(if $(SIGNED_SUFFIX),$(ECO_COPIES) $(ECO_TILE_NETLIST)) $(if $(filter _eco2,$(SIGNED_SUFFIX)),$(ECO2_COPIES))
 
 signoff: $(HANDOFF_VIEWS) $(SIGNOFF_SOURCES)
 	signoff run signoff/$(SIGNOFF_TILE).toml -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_TILE)

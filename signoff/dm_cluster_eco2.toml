@@ -137,3 +137,13 @@ max = 7022.1
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+# Mutant 93 of the control draw, tile 0's clamp enable stuck at 0, planted in the netlist: the gate that joins
+# clamp_local[0] to scan_en takes a constant in place of the register, so tile 0's clamps pass whatever the power
+# control asks. The isolation simulation must then fail in tile 0's noise phase on the tile chains.
+[[fault]]
+name = "clamp0_enable_low"
+build = "sh tests/cases/isolation/plant_clamp0.sh"
+command = "make sim-isolation ISOLATION_BUILD=build/checks_eco2/isolation_fault THREADS=4"
+says = "tile 0 noise: tile chains not 0 with the clamps set"
+needs = ["build/dm_cluster/final.v", "build/eco2/dm_tile/views/dm_tile.lef"]

@@ -9,7 +9,9 @@ hold multiplexers, had a review of the same kind against the requirements and it
 (rows C1 to C3), and so had release 1.2, which rebuilds the top's clock tree and scan order, against
 its section "Top clock tree and scan order (release 1.2)" of the plan (rows H1 to H5). Release 1.3, the
 receive force order as a functional ECO on release 1.2's routed tile, was reviewed the same way against its
-section "Receive force order (release 1.3, a functional ECO)" (rows E1 to E6). Each row gives a failing
+section "Receive force order (release 1.3, a functional ECO)" (rows E1 to E6), and release 1.4, the forced-word
+flop put into a scan chain by a second ECO with a test for the cluster's clamp mutant, against its section
+"Scan of the forced-word flop and the clamp test (release 1.4, a DFT ECO)" (rows D1 to D5). Each row gives a failing
 case, the fix that was adopted, and the test or run that covers it. Tests are named by bench and run (``+test=NAME``). A run
 that does not exist yet, or does not pass yet, is listed as open in the README.
 
@@ -303,3 +305,58 @@ that does not exist yet, or does not pass yet, is listed as open in the README.
        same cycle, so its setup and hold arcs change with the ECO; they are listed beside the others.
      - the ECO's frozen figures and goals in the tile's ECO sign-off, and ``make compare-release``, in run
        release-1.3
+   * - D1
+     - The mutant draws run only the sign-off bench, which runs the tiles as RTL, may not reach inside the
+       design and isolates all eight tiles at once, so outputs of an isolated tile other than the clamp
+       value cannot be driven there, and no test as first planned can catch mutant 93 (tile 0's clamp
+       enable stuck at 0).
+     - high
+     - A port sequence was sought first and found: ``rst_n`` in mid-traffic stops the tile clocks a cycle
+       before it sets the clamps, so tiles freeze active, and a tile frozen on a step with an overflow
+       event holds ``stat_rx_overflow`` high, which only its clamp keeps from the overflow count. The
+       cluster bench's new test pulses ``rst_n`` at 22 offsets in blocks with an event in every lane and
+       requires the count to read 0 after power-up. A fault of the cluster's release 1.4 configuration
+       also ties tile 0's clamp enable low in a copy of the final netlist and requires the isolation
+       simulation to fail.
+     - ``+test=clamp_reset`` (fails on the mutant at cycle 1206, run clamp-1), the control draw of the
+       cluster's release 1.4 sign-off, and sign-off's faults check on ``dm_cluster_eco2``
+   * - D2
+     - With bypass selected, the tiles isolated and tile 0's outputs at 1 or unknown, the skid buffers stay
+       empty, the merge never pops and the bypass carries the port words, so the isolation simulation's
+       checks pass with the clamp open.
+     - high
+     - While the clamps are set the isolation simulation drives each tile's outputs noisy and then
+       unknown in turn and then all tiles together, in both simulators, and checks that every tile chain's
+       ``scan_out`` is 0, that the overflow count does not change, and in four states that no register of
+       the top becomes unknown.
+     - ``make sim-isolation`` and ``make test-sim-isolation-clamp0`` (run clamp-1), and the fault of D1
+   * - D3
+     - Release 1.3's top DEF is release 1.2's byte for byte and stays so, and sign-off's frozen check takes
+       no start that equals the final layout, so a start of release 1.3's final cluster fails every run.
+     - medium
+     - The top keeps release 1.3's arrangement: ports, netlist and clock tree held against release 1.2's
+       final netlist, the ECO's cluster stage fails unless the DEF is unchanged, and the release comparison
+       holds outline, pins, tile slots and bumps.
+     - the cluster's frozen check in the release 1.4 sign-off, the cluster stage of ``flow/eco2.mk``
+       (``same_top``, seen failing in ``make test-eco1-cluster``), and ``make compare-release`` in run
+       release-1.4
+   * - D4
+     - The new tile's LEF and timing views equal release 1.3's within tolerance and the RTL is the same, so
+       a cluster signed and streamed with release 1.3's tile passes level check, timing, bench and
+       equivalence, and a full-scan check that reads only the top's netlist would pass the unscanned flop.
+     - medium
+     - The cluster's release 1.4 configuration names the new tile's views and sign-off report, the release
+       comparison holds the tile cell of the cluster's GDS equal to the new tile's GDS, and the cluster's
+       full-scan check reads the tile netlist in each of the eight slots.
+     - the level check of ``dm_cluster_eco2``, ``make compare-release`` and ``make
+       test-compare-release-tile-gds`` (release 1.3's cluster GDS fails), and ``make check-full-scan``,
+       seen failing in every slot with release 1.3's tile (run full-scan-1)
+   * - D5
+     - The scan flop needs 11 to 20 ps more setup at SS than the plain flop, and ``rx_bits_ready`` reaches
+       its data input in the same cycle, so that port's arcs may move by about 20 ps, not 2 ps.
+     - low
+     - ``rx_bits_ready`` is the named exception, held within 25 ps of release 1.3's arcs and listed; every
+       other arc stays within 2 ps. Its arcs moved by 0.12 ps at most, since its worst paths end at other
+       registers.
+     - ``make compare-liberty-eco2`` and ``make compare-release`` (run scan-eco-1), and the cluster's
+       sign-off with the new views

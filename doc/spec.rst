@@ -542,7 +542,8 @@ four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The cluster's ``scan_in``
 the 32 tile chains (chain 4 t + c is tile t, chain c), then the top's four ``clk`` chains (32 to 35)
 and its ``ring_clk`` chain (36). Tile chains are never joined to top chains, and each tile
 ``scan_out`` passes through its clamp. The RTL declares the scan ports, with scan outputs tied low
-until the chains are stitched in layout.
+until the chains are stitched in layout. Every flop and synchronizer stage of both levels stands in
+exactly one chain; only the clock gates' latches are outside.
 
 Clock gating
 ------------
@@ -760,6 +761,56 @@ needs a framer word, and that needs the forced word of a starving tile first. So
 stage in the cycle after the pulse reaches it, and every tile releases at p + 2. In the cluster bench's
 ``miss`` run on release 1.3's RTL, none of the 24 tile forces met a second stage in p + 1 (run
 force-order-2).
+
+Release 1.4: scan of the forced-word flop
+-----------------------------------------
+
+Release 1.4 puts release 1.3's forced-word flop into a tile scan chain, as a second ECO on release 1.3's
+routed tile. The RTL is release 1.3's patched copy, so no logic function changes; the tile's netlist,
+layout and chain report change, and the top is release 1.2's.
+
+The change. The plain flop (``DFFHQNx1``) is replaced under its own name by an ``SDFHx1``, the kind and
+drive of 9,371 of the tile's 9,596 other scan flops, with its data, clock and output on the plain flop's
+nets. Its scan enable joins the branch of the ``scan_en`` tree that drives its successor in the chain. The
+flop stands in the nearest run of fill wide enough for it, 2.1 um from the centre of the cells on its data
+and output nets, and the plain flop's place is fill again: 13 fill cells removed and 10 added. No other
+cell moved, and five nets were rerouted (run scan-eco-1).
+
+Chain. Of all hops of the four tile chains, the flop goes into the one whose detour through its place is
+shortest: chain 2, between ``settled[2]`` and ``held[0]`` of the carry resolver of receive lane 5, stream 1
+(positions 875 and 876 before the change), for 1.08 um of added wire. Both hops lie on the clock-tree leaf
+of the flop itself, and they need no hold cells. Every flop inverts and the end cell of chain 2 is kept,
+so chain 2 now inverts from ``scan_in[2]`` to ``scan_out[2]``, and so does cluster chain 4 t + 2 in every
+tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile chain
+     - flops
+     - ends in
+     - inverting stages, ``scan_in`` to ``scan_out``
+   * - 0, 1, 3
+     - 2,399
+     - an inverter
+     - 2,400 (even)
+   * - 2
+     - 2,400
+     - an inverter
+     - 2,401 (odd)
+
+Views. The tile's LEF and timing views are written as release 1.3's were, from release 1.2's tile with its
+clock tree, here with both ECOs' changes and cells. The LEF keeps the size, the pins and the obstructions
+of every routing layer, and its implant-layer obstructions differ in 10 lines where the flop left and
+where it stands. Every timing arc is within 0.5 ps of release 1.3's. ``rx_bits_ready`` reaches the new
+flop's data input in the same cycle, and the scan flop needs more setup than the plain flop, so its arcs
+may differ by up to 25 ps; they moved by 0.12 ps at most, because that port's worst paths end at other
+registers.
+
+Full scan. Every sequential cell of each level's final netlist, clock gates apart, must stand in exactly
+one chain of that level's chain report, and at the cluster every tile slot is read with the tile netlist
+that it carries. Release 1.3's tile fails this with ``rx_force_word`` outside every chain (run
+full-scan-1); release 1.4 passes at both levels.
 
 Sizes and margins
 -----------------

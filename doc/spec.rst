@@ -807,6 +807,18 @@ flop's data input in the same cycle, and the scan flop needs more setup than the
 may differ by up to 25 ps; they moved by 0.12 ps at most, because that port's worst paths end at other
 registers.
 
+Clamp test. ``rst_n`` resets the power control straight to the isolated state, and the tile clock enable
+has one register stage after it while each tile's clamp enable has two, so the tiles stop a cycle before
+their clamps close, still active. A tile that stops on a step with an overflow event holds
+``stat_rx_overflow`` high until its reset at power-up, and only its clamp keeps that flag from the overflow
+count, which counts again once ``rst_n`` ends. The count survives the open cycle only because the
+configuration reset still holds it, which needs ``rst_n`` of at least the specified four cycles. The cluster
+bench's test ``clamp_reset`` pulses ``rst_n`` in mid-traffic and requires the count to read 0 after power-up,
+which a tile clamp that never closes fails. The gate-level isolation simulation drives each unpowered tile's
+outputs in turn and then all together, in two simulators, and checks while the clamps are set that every tile
+chain's ``scan_out`` is 0, that the overflow count does not change and that no register of the top becomes
+unknown.
+
 Full scan. Every sequential cell of each level's final netlist, clock gates apart, must stand in exactly
 one chain of that level's chain report, and at the cluster every tile slot is read with the tile netlist
 that it carries. Release 1.3's tile fails this with ``rx_force_word`` outside every chain (run

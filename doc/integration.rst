@@ -407,7 +407,7 @@ Test access
      - content
    * - 0 to 31
      - ``clk``
-     - chain 4 t + c is chain c of tile t
+     - chain 4 t + c is chain c of tile t: 2,399 flops, and 2,400 for c = 2 from release 1.4
    * - 32 to 35
      - ``clk``
      - the top's ``clk`` flops
@@ -429,7 +429,10 @@ Each tile's ``scan_out[3:0]`` reaches the cluster's ``scan_out`` through the til
 tile chain shifts only with ``VDD_DM`` on. With the clamps set and ``scan_en`` low, as in
 ``shaper_off``, those outputs stay at 0. The hand-off carries the chain reports of both levels, with
 the flop count, the first and last flop and the polarity of every chain, and the flop order of each
-chain (``scan_chains.txt`` and ``scan_chains.order``).
+chain (``scan_chains.txt`` and ``scan_chains.order``), and the table of all 37 chains with their flop
+counts and inverting stages (``dm_cluster.scan_table.txt``). From release 1.4 tile chain 2 holds the
+forced-word flop, 2,400 flops and 2,401 inverting stages, so it and cluster chain 4 t + 2 of every tile
+invert from ``scan_in`` to ``scan_out``; the other chains have an even number of inverting stages.
 
 Tile abstract and timing views
 ------------------------------
@@ -462,11 +465,12 @@ Hand-off folder
 ---------------
 
 ``make handoff`` builds every listed file from the final databases and writes the folder
-``build/handoff_eco1`` for release 1.3: the ECO tile's GDS, netlist, SPEF, LEF and timing views, the
-cluster's GDS with that tile in it, and the top's netlist, SPEF, bumps and scan reports, which are release
-1.2's. The tile's LEF and timing views are written as release 1.2's were, from its tile with the clock tree
-and the ECO's change, and its timing arcs are release 1.2's within 2 ps except those of ``rx_bits_ready``.
-``make signoff-base`` writes release 1.2's own folder, ``build/handoff``. It fails when a file that belongs
+``build/handoff_eco2`` for release 1.4: the tile of both ECOs with its GDS, netlist, SPEF, LEF, timing
+views and chain report, the cluster's GDS with that tile in it, and the top's netlist, SPEF, bumps and scan
+reports, which are release 1.2's. The tile's LEF and timing views are written as release 1.2's were, from
+its tile with the clock tree and both ECOs' changes, and its timing arcs are release 1.3's within 0.5 ps.
+``make signoff-eco1`` writes release 1.3's folder, ``build/handoff_eco1``, and ``make signoff-base``
+release 1.2's, ``build/handoff``. It fails when a file that belongs
 there is missing, and when a drop map is older
 than the layout that it shows. The drop check itself is not started, because it runs in every sign-off
 and takes minutes, so ``make check-ir`` must have run on the final layouts first. ``make signoff``
@@ -490,6 +494,8 @@ leaves out also fails the target.
      - the bump assignment with its feed points
    * - ``dm_cluster/dm_cluster.scan_chains.txt``, ``.order``
      - the top's five chains
+   * - ``dm_cluster/dm_cluster.scan_table.txt``
+     - all 37 chains of the cluster with their flops and inverting stages, generated from both chain reports
    * - ``constraints/``
      - the SDC of every mode of both levels and the port budgets that they source
    * - ``upf/dm_cluster.upf``

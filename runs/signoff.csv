@@ -35,6 +35,24 @@ dm_cluster_eco1,timed_endpoints,67616
 dm_cluster_eco1,top_power_1p2_mw,29.6215
 dm_cluster_eco1,top_power_mw,29.6215
 dm_cluster_eco1,wire_length_um,602073
+dm_cluster_eco2,bench_cycles,3315
+dm_cluster_eco2,bench_rx_amplitudes_per_lane_cycle,1
+dm_cluster_eco2,bench_tx_amplitudes_per_lane_cycle,1
+dm_cluster_eco2,cell_area_um2,6764.76
+dm_cluster_eco2,core_area_um2,175329
+dm_cluster_eco2,die_area_um2,175329
+dm_cluster_eco2,excepted_endpoints,594
+dm_cluster_eco2,exceptions,10
+dm_cluster_eco2,hold_slack_ns,0.005689
+dm_cluster_eco2,max_delays_ns,1.176
+dm_cluster_eco2,period_ns,1.176
+dm_cluster_eco2,power_mw,301.513
+dm_cluster_eco2,setup_slack_ns,0.060027
+dm_cluster_eco2,synth_cells,26853
+dm_cluster_eco2,timed_endpoints,67616
+dm_cluster_eco2,top_power_1p2_mw,29.6215
+dm_cluster_eco2,top_power_mw,29.6215
+dm_cluster_eco2,wire_length_um,602073
 dm_tile,bench_cycles,2141
 dm_tile,bench_rx_amplitudes_per_lane_cycle,1
 dm_tile,bench_tx_amplitudes_per_lane_cycle,1

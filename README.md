@@ -38,6 +38,13 @@ tile, as the specification's section Receive force in the tile states cycle by c
 applied to a copy of the RTL, with the tile bench's new test as a second patch, and a script on release
 1.2's final tile that adds 10 cells, removes one and moves nothing else.
 
+Release 1.4 is commit 6f33940. `make signoff THREADS=8` (6,974 s) and then `make release THREADS=8`
+(5,786 s) from a clean checkout of that commit, with `build/` empty, rebuilt release 1.2's databases from
+their own scripts, applied both ECOs and gave SIGNOFF PASS on release 1.4's configurations (`dm_tile_eco2`,
+`dm_cluster_eco2`) in the plain run and with `--release`; every one of the project's own checks passed on
+the new layouts, the full-scan check among them, and the hand-off was written with a manifest that names
+the commit (run release-1.4). Later commits add only records and documents.
+
 Releases 1.3, 1.2, 1.1 and 1.0 are commits bd7974e, fc9542f, d8551cd and f9d7958, and each builds from its
 own commit. `make signoff-eco1` and `make release-eco1` still sign release 1.3's layouts with its own
 configurations, and `make signoff-base` and `make release-base` release 1.2's. Nothing stands in
@@ -45,7 +52,7 @@ configurations, and `make signoff-base` and `make release-base` release 1.2's. N
 
 ## Targets and results
 
-Release 1.4's figures come from run signoff-eco2, in the working build; release 1.3's stand beside them. The top's layout is
+Release 1.4's figures come from run release-1.4, and equal those of run signoff-eco2 in the working build; release 1.3's stand beside them. The top's layout is
 release 1.2's byte for byte, so the top's own figures are release 1.2's unless the tile's views moved them.
 Power is taken over the workload's full-rate window at both levels. The run records are in
 [runs/runs.rst](runs/runs.rst).
@@ -59,34 +66,34 @@ Power is taken over the workload's full-rate window at both levels. The run reco
 | tile pins, outline and LEF | those of release 1.3 | size, pins and routing-layer obstructions equal; 10 lines of implant obstruction differ | | scan-eco-1 |
 | tile timing views | release 1.3's within 2 ps, `rx_bits_ready` within 25 ps | every arc within 0.12 ps | | scan-eco-1 |
 | cluster top | release 1.2's netlist, placement, clock tree, pins and outline | DEF equal byte for byte, netlist and clock tree held by sign-off; the tile cell of the cluster's GDS equals the new tile's GDS, and release 1.3's cluster GDS fails against it | the same with release 1.3's tile | scan-eco-1 |
-| receive force order at the tile | the specification's section Receive force in the tile, exactly | the tile bench's `rxforce_order` passes | the same | signoff-eco2 |
-| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns; goal +47 ps at each level | tile +52.6 ps, cluster +60.0 ps, flat timing passes (+43.4 ps) | the same | signoff-eco2 |
-| hold at FF (and every corner) | not negative, reported beside release 1.3's | tile +10.4 ps, cluster +5.7 ps, flat timing passes (+3.2 ps) | tile +10.4 ps, cluster +5.7 ps | signoff-eco2 |
-| hold cells at the top (hold buffers, delay cells, lockup latches, other scan-in drivers) | at most 2,018 (release 1.0) | 921 | 921 | signoff-eco2 |
-| clock skew at the top over timed register pairs, tile pairs included | at most 40 ps at SS and at FF | 34.1 ps at SS, 23.6 ps at FF | the same | signoff-eco2 |
-| ring clock and scan shift | 10 ns each | met at both levels and flat | met | signoff-eco2 |
-| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | the same | signoff-eco2 |
-| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | met | signoff-eco2 |
-| clock gating | throughout, every mode | 55.0% of the tile's 9,597 register bits and 45.9% of the top's behind a gate; the forced-word flop is not gated | the same | signoff-eco2 |
-| tile power, full-rate window | goal 34.09 mW | 33.986 mW | 33.986 mW | signoff-eco2 |
-| top's own power, full-rate window | goals 29.728 mW and 33.58 mW | 29.621 mW | 29.621 mW | signoff-eco2 |
-| cluster power, full-rate window | goal 306.30 mW | 301.51 mW | 301.51 mW | signoff-eco2 |
-| top cell area | goal 7,022.1 um2 | 6,764.8 um2 | 6,764.8 um2 | signoff-eco2 |
-| tile cells | limit 52,000 (bar 78,000 synthesized) | 63,300 synthesized, 66,785 placed | the same | signoff-eco2 |
-| top cells | limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized, 39,447 placed | the same | signoff-eco2 |
-| SLVT share | at most 35% | 0% at both levels | 0% | signoff-eco2 |
-| utilization | at most 58% | tile 55.38% at the floorplan; cluster 23.09% placed | the same | signoff-eco2 |
+| receive force order at the tile | the specification's section Receive force in the tile, exactly | the tile bench's `rxforce_order` passes | the same | release-1.4 |
+| core clock, SS 0.63 V 100 C with 5% OCV, every mode | setup slack not negative at 1.176 ns; goal +47 ps at each level | tile +52.6 ps, cluster +60.0 ps, flat timing passes (+43.4 ps) | the same | release-1.4 |
+| hold at FF (and every corner) | not negative, reported beside release 1.3's | tile +10.4 ps, cluster +5.7 ps, flat timing passes (+3.2 ps) | tile +10.4 ps, cluster +5.7 ps | release-1.4 |
+| hold cells at the top (hold buffers, delay cells, lockup latches, other scan-in drivers) | at most 2,018 (release 1.0) | 921 | 921 | release-1.4 |
+| clock skew at the top over timed register pairs, tile pairs included | at most 40 ps at SS and at FF | 34.1 ps at SS, 23.6 ps at FF | the same | release-1.4 |
+| ring clock and scan shift | 10 ns each | met at both levels and flat | met | release-1.4 |
+| setup and hold uncertainty | 25 ps and 8 ps | in every constraint file | the same | release-1.4 |
+| framer and FEC port budgets | 420 ps and 600 ps from the mean clock arrival | met | met | release-1.4 |
+| clock gating | throughout, every mode | 55.0% of the tile's 9,597 register bits and 45.9% of the top's behind a gate; the forced-word flop is not gated | the same | release-1.4 |
+| tile power, full-rate window | goal 34.09 mW | 33.986 mW | 33.986 mW | release-1.4 |
+| top's own power, full-rate window | goals 29.728 mW and 33.58 mW | 29.621 mW | 29.621 mW | release-1.4 |
+| cluster power, full-rate window | goal 306.30 mW | 301.51 mW | 301.51 mW | release-1.4 |
+| top cell area | goal 7,022.1 um2 | 6,764.8 um2 | 6,764.8 um2 | release-1.4 |
+| tile cells | limit 52,000 (bar 78,000 synthesized) | 63,300 synthesized, 66,785 placed | the same | release-1.4 |
+| top cells | limit 28,000 (bar 42,000 synthesized) | 26,853 synthesized, 39,447 placed | the same | release-1.4 |
+| SLVT share | at most 35% | 0% at both levels | 0% | release-1.4 |
+| utilization | at most 58% | tile 55.38% at the floorplan; cluster 23.09% placed | the same | release-1.4 |
 | cluster outline, pins and bumps | those of release 1.2; die at most 175,330 um2 | unchanged, 175,329 um2 | the same | scan-eco-1 |
-| channels between tiles | at most 10 um | 8.118 um | 8.118 um | signoff-eco2 |
-| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | the same | signoff-eco2 |
-| static IR drop per rail, both levels, 1.25 x full-rate power, FF, over sign-off's power window | 3% | VDD 2.38%; VDD_DM 2.42% (cluster 1.99%, tile 0.44%); VSS 2.27% (cluster 1.84%, tile 0.42%) | the same | signoff-eco2 |
-| tile outputs without a clamp | zero | zero of 392 | zero | signoff-eco2 |
+| channels between tiles | at most 10 um | 8.118 um | 8.118 um | release-1.4 |
+| throughput | 1.0 amplitude per lane per cycle each way | 1.0 and 1.0 at both levels | the same | release-1.4 |
+| static IR drop per rail, both levels, 1.25 x full-rate power, FF, over sign-off's power window | 3% | VDD 2.38%; VDD_DM 2.42% (cluster 1.99%, tile 0.44%); VSS 2.27% (cluster 1.84%, tile 0.42%) | the same | release-1.4 |
+| tile outputs without a clamp | zero | zero of 392 | zero | release-1.4 |
 | isolation simulation of the netlist | no unknown, bypass traffic exact; with the clamps set, tile chains at 0 and the overflow count unchanged while each tile's outputs are driven | passes in Icarus and the main simulator; fails on tile 0's clamp enable tied low | passes (Icarus, without the per-tile phases) | clamp-1, signoff-eco2 |
-| four-state reset | no control output unknown after reset | passes, on the patched RTL | passes | signoff-eco2 |
-| scan shift through every chain | passes | all 37 chains in four and two states, chain 4 t + 2 with 2,400 flops | all 37 | signoff-eco2 |
+| four-state reset | no control output unknown after reset | passes, on the patched RTL | passes | release-1.4 |
+| scan shift through every chain | passes | all 37 chains in four and two states, chain 4 t + 2 with 2,400 flops | all 37 | release-1.4 |
 | buffer miss rate | below 1 in 10^17 lane blocks | bound 1 in 10^17.9 (transmit), 10^18.1 (receive) at depths 104 and 176 | the same | buffer sizing document |
-| mutants, whole draw | 85% | tile 30 of 30, cluster 26 of 30 | the same | signoff-eco2 |
-| mutants, control draw | 70% | tile 18 of 20, cluster 18 of 20 | tile 18 of 20, cluster 17 of 20 | signoff-eco2 |
+| mutants, whole draw | 85% | tile 30 of 30, cluster 26 of 30 | the same | release-1.4 |
+| mutants, control draw | 70% | tile 18 of 20, cluster 18 of 20 | tile 18 of 20, cluster 17 of 20 | release-1.4 |
 
 ## RTL freeze
 

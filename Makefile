@@ -68,6 +68,7 @@ include flow/dm_cluster.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/eco4.mk
 include flow/pictures.mk
 include flow/checks_scan.mk
 include flow/checks.mk

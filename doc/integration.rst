@@ -279,14 +279,18 @@ in uniform 16QAM modes such as 800ZR (Orlop-DM shaping cluster specification, se
      - restore ``VDD_DM``, then lower ``pwr_iso_req``
    * - 6
      - cluster
-     - restarts the tile clock with the tile reset held for 16 cycles, releases it, and after 8 more
-       cycles opens the clamps and lowers ``pwr_iso_ack``
+     - restarts the tile clock with its first edge at edge r + 4 and the tile reset held for 16 cycles,
+       releases the reset after edge r + 19, and after 8 more cycles, at edge r + 27, opens the clamps and
+       lowers ``pwr_iso_ack``. r is the first ``clk`` cycle out of reset in which the synchronized
+       ``pwr_iso_req`` is low
 
 ``pwr_iso_req`` is asynchronous and enters through a synchronizer on ``clk``. The power control resets
 to the isolated state (clamps set, tile clock stopped, tile reset held, ``pwr_iso_ack`` high) and
 leaves it only through steps 5 and 6 once the synchronized request is low. A low ``pwr_iso_req``
 therefore starts the power-up of the tiles, and the module controller must hold it high whenever
-``VDD_DM`` is off or not yet stable, at a cold start too. Bypass traffic runs while ``VDD_DM`` is off.
+``VDD_DM`` is off or not yet stable, at a cold start too. Once raised, ``pwr_iso_req`` must stay high
+until ``pwr_iso_ack`` rises, and once lowered it must stay low until ``pwr_iso_ack`` falls. Bypass
+traffic runs while ``VDD_DM`` is off.
 
 From release 1.5 a shaped-path enable that software applies while ``pwr_iso_req`` rises can no longer
 reach clamped tiles: it either wins and holds the request off with ``pwr_iso_ack`` low until step 1 is done,

@@ -9,9 +9,11 @@ Handshake
 
 Every data port is valid/ready. A word transfers in a cycle where valid and ready are both high at
 the rising edge of ``clk``. Once valid is high it stays high, with the data unchanged, until the word
-transfers. Ready may rise and fall at any time and may wait for valid. No port accepts a transfer,
-and no output is valid, while the logic behind it is in reset or the datapath is disabled, except an
-output port register that still holds a word from before the enable fell.
+transfers. Valid must not wait for ready. Ready may rise and fall at any time and may wait for valid.
+No port accepts a transfer, and no output is valid, while the logic behind it is in reset or the
+datapath is disabled, except an output port register that still holds a word from before the enable
+fell. Only the word offered at the pin in the second cycle with the effective enable low stays, and the
+words queued behind it are dropped.
 
 Cluster ports
 -------------
@@ -195,11 +197,14 @@ The ring is a register ring with no back-pressure. A packet is four consecutive 
 
 The node passes every beat to ``ring_out`` one ``ring_clk`` cycle later. A response packet passes
 unchanged. A request with a hop count above zero passes with the hop count decremented. A request
-with hop count zero is taken: it leaves as a response (bit 7 of beat 0 set, hop count 0), with read
-data in beats 2 and 3 for a read and the written data for a write. A write takes effect when beat 3
-arrives. Valid falling before beat 3 ends the packet, and a write in it has no effect. After four
-beats a fifth beat with valid still high starts a new packet. A read or write to an address that is
-not in the map, or a write to a read-only register, returns 0 and has no effect.
+with hop count zero is taken: it leaves as a response (bit 7 of beat 0 set, hop count 0) with beat 1
+unchanged, read data in beats 2 and 3 for a read and the written data for a write. A write takes effect
+when beat 3 arrives. Valid falling before beat 3 ends the packet, and a write in it has no effect. After
+four beats a fifth beat with valid still high starts a new packet. No packet may be under way on
+``ring_in`` when ``ring_rst_n`` ends, and ``ring_in_valid`` must be low at the first three rising edges
+of ``ring_clk`` after that, while the node's reset passes its two-flop synchronizer. The node takes the
+first beat with valid high after its reset as beat 0. A read or write to an address that is not in the
+map, or a write to a read-only register, returns 0 and has no effect.
 
 Registers
 ---------
@@ -232,14 +237,15 @@ Reads of CTRL, K and N return the ``clk`` copy, the configuration in force, not 
    * - 0x03
      - APPLY
      - write
-     - any write copies CTRL, K and N into the held registers and toggles the apply flag
+     - any write copies CTRL, K and N into the held registers and toggles the apply flag, and reads
+       return 0
      - 0
    * - 0x04
      - STATUS
      - read
      - [0] datapath enabled, [1] enable waiting for the output registers or the tiles, [2] last
        apply refused, [3] ``pwr_iso_ack``, [4] clamps enabled, [5] reload after ``rst_n`` pending
-     - live state (after ``rst_n``: 0b111000)
+     - live state (after ``rst_n``: 0b111000, bit 2 unchanged)
    * - 0x05
      - TX_MISS
      - read
@@ -279,7 +285,7 @@ Requests that meet
    * - a response packet
      - passes unchanged
    * - a malformed packet (valid falls before beat 3)
-     - no write, the beats seen pass on
+     - no write, the beats seen pass on as in a whole packet
    * - ``rst_n`` while the ring side applies
      - the reload after ``rst_n`` goes through the apply handshake, so it loads a consistent set
    * - ``ring_rst_n`` alone

@@ -287,11 +287,11 @@ direction, the cycles in which the datapath is enabled on the shaped path and
 * transmit: ``fr_in_valid`` is high, no framer word is accepted and ``fec_out_valid`` is low;
 * receive: ``fec_in_valid`` is high, no FEC word is accepted and ``fr_out_valid`` is low.
 
-Any transfer on either port of that direction clears the count. When it reaches ``STALL_LIMIT``
-the top counts a miss in status, clears the count and sends the tiles a force pulse for that
-direction. Ordinary back-pressure never counts, since an output word that waits for ready holds
-its valid high. A receiver that waits for valid before raising ready is also covered, since the
-count does not read the output ready.
+Any transfer on either port of that direction clears the count, and the count clears while the
+datapath is not enabled on the shaped path. When it reaches ``STALL_LIMIT`` the top counts a miss in
+status, clears the count and sends the tiles a force pulse for that direction. Ordinary back-pressure
+never counts, since an output word that waits for ready holds its valid high. A receiver that waits for
+valid before raising ready is also covered, since the count does not read the output ready.
 
 On a transmit force pulse each tile takes its next step even where a stream lacks bits. Such a
 stream reads 0 for every bit it lacks and its fill goes negative. It then drops as many arriving
@@ -405,8 +405,10 @@ for the next rise to take effect.
 Dropping the enable aborts every block, stops offering inputs to the tiles, accepts and discards
 their outputs, and clears the 32 skid buffers and the queues of the two input ports. An output port
 register that holds a word keeps offering it until it is accepted, because valid/ready forbids
-withdrawing valid. The effective enable rises only when the configured enable is high, both output
-port registers are empty and, on the shaped path, the tiles are powered up with their clamps open.
+withdrawing valid. Only the word offered at the pin in the second cycle with the effective enable low
+stays, and the words queued behind it are dropped. The effective enable rises only when the configured
+enable is high, both output port registers are empty and, on the shaped path, the tiles are powered up
+with their clamps open.
 The status register shows the wait. On the bypass path the enable does not wait for the tiles, so
 bypass traffic runs while ``VDD_DM`` is off. Raising the enable clears
 the skid buffers again and restarts the block phase and the whitening. Software drops the enable
@@ -415,7 +417,8 @@ before it changes k, n or the path.
 Bypass
 ------
 
-The bypass path carries uniform QAM with no shaping and no whitening.
+The bypass path carries uniform QAM with no shaping and no whitening. The bypass moves one FEC word
+per cycle each way.
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +496,10 @@ request low and the clamps are seen open, and the power control commits to a pow
 shaped path is disabled, so a shaped rise and a power-down never overlap. The outcome of each cycle in
 which they can meet is given under "Requests that meet" in the interface description.
 
-Power-up: the module controller restores ``VDD_DM`` and lowers ``pwr_iso_req``. The tile clock
-restarts with the tile reset held for 16 cycles, the reset is released, and after 8 more cycles the
-clamps open and ``pwr_iso_ack`` falls.
+Power-up: the module controller restores ``VDD_DM`` and lowers ``pwr_iso_req``. Let r be the first
+``clk`` cycle out of reset in which the power control's synchronized ``pwr_iso_req`` is low. The tile
+clock restarts with its first edge at edge r + 4, the tile reset is held for 16 cycles and released
+after edge r + 19, and after 8 more cycles, at edge r + 27, the clamps open and ``pwr_iso_ack`` falls.
 
 The power control resets to the isolated state: clamps on, tile clock stopped, tile reset held and
 ``pwr_iso_ack`` high. It leaves that state only through the power-up sequence, once the synchronized

@@ -139,13 +139,14 @@ check:
 check-model:
 	python3 -m pytest -q -p no:cacheprovider model tests
 
-# the function checks take release 1.5's sources: the tile's are release 1.3's patched RTL and benches, and the
-# cluster's add the clamp test and release 1.5's power control and its bench test
+# the function checks take release 1.6's sources: the tile's are release 1.3's patched RTL and benches, and the
+# cluster's add the clamp test, release 1.5's power control and release 1.6's configuration handshake with their
+# bench tests
 check-function-tile: eco2-sources
 	signoff run signoff/dm_tile_eco2.toml --only $(CI_FUNCTION) -j $(CI_THREADS_TILE) --out $(CI_BUILD)/dm_tile.function
 
-check-function-cluster: eco3-sources
-	signoff run signoff/dm_cluster_eco3.toml -D build=$(BUILD) --only $(CI_FUNCTION) -j $(CI_THREADS_CLUSTER) \
+check-function-cluster: eco4-sources
+	signoff run signoff/dm_cluster_eco4.toml -D build=$(BUILD) --only $(CI_FUNCTION) -j $(CI_THREADS_CLUSTER) \
 	  --out $(CI_BUILD)/dm_cluster.function
 
 check-layout:

@@ -1,6 +1,7 @@
 # The power control and the enable logic alone, with the top's glue, in a unit bench and in a proof. Release
-# 1.5's copies are checked by default and release 1.4's copies must fail both ways.
-POWER_RTL ?= $(BUILD)/eco3/rtl
+# 1.6's copies, whose power control and enable logic are release 1.5's, are checked by default and release 1.4's
+# copies must fail both ways.
+POWER_RTL ?= $(BUILD)/eco4/rtl
 POWER_OLD_RTL ?= $(BUILD)/eco2/rtl
 POWER_BUILD ?= $(BUILD)/checks_power
 POWER_THREADS ?= 2

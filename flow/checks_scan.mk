@@ -4,7 +4,7 @@ SCAN_SEED ?= 1
 SCAN_TILE_NETLIST ?= $(SIGNED_TILE_BUILD)/final.v
 SCAN_CLUSTER_NETLIST ?= $(firstword $(wildcard $(SIGNED_TOP_BUILD)/final.v) $(CLUSTER_FLOW_BUILD)/place.v)
 # release 1.3 added no scan flop, so its chains are release 1.2's, and release 1.4's ECO writes its own report
-SCAN_TILE_CHAINS ?= $(if $(filter _eco2 _eco3,$(SIGNED_SUFFIX)),$(ECO2_TILE_BUILD),$(TILE_BUILD))/reports/scan_chains
+SCAN_TILE_CHAINS ?= $(if $(SIGNED_TILE_ECO2),$(ECO2_TILE_BUILD),$(TILE_BUILD))/reports/scan_chains
 SCAN_CLUSTER_CHAINS ?= $(CLUSTER_FLOW_BUILD)/reports/scan_chains
 SCAN_TILES := $(shell sed -n 's/^ *localparam int TILES = \([0-9]*\);.*/\1/p' rtl/dm_pkg.sv)
 SCAN_TABLE := $(SCAN_SIM_BUILD)/chains.txt

@@ -24,25 +24,6 @@ $(ECO3_COPIES) &: $(ECO3_BUILD)/sources.sum
 	patch -p1 --no-backup-if-mismatch -d $(ECO3_BUILD) < $(ECO3_TB_PATCH)
 	touch $(ECO3_COPIES)
 
-# The signed layouts: release 1.4's tile, release 1.5's top and the cluster's GDS with that tile in every slot.
-# SIGNED_TOP_BUILD=$(CLUSTER_FLOW_BUILD) on make's command line takes the own checks, sign-off and the hand-off
-# back to release 1.4, SIGNED_TILE_BUILD=$(ECO_TILE_BUILD) to release 1.3 and SIGNED_TILE_BUILD=$(TILE_BUILD)
-# to release 1.2, each with folders of its own. Releases 1.2 to 1.4 carry release 1.2's top.
-SIGNED_TILE_BUILD ?= $(ECO2_TILE_BUILD)
-signed_release = $(filter $(abspath $(1)),$(abspath $(SIGNED_TILE_BUILD)))
-SIGNED_TOP_BUILD ?= $(if $(call signed_release,$(ECO2_TILE_BUILD)),$(ECO3_CLUSTER_BUILD),$(CLUSTER_FLOW_BUILD))
-signed_top = $(filter $(abspath $(ECO3_CLUSTER_BUILD)),$(abspath $(SIGNED_TOP_BUILD)))
-SIGNED_SUFFIX := $(strip $(if $(call signed_release,$(ECO2_TILE_BUILD)),$(if $(signed_top),_eco3,_eco2),\
-  $(if $(call signed_release,$(ECO_TILE_BUILD)),_eco1)))
-SIGNED_CLUSTER_BUILD := $(strip $(if $(filter _eco3,$(SIGNED_SUFFIX)),$(ECO3_CLUSTER_BUILD),\
-  $(if $(filter _eco2,$(SIGNED_SUFFIX)),$(ECO2_CLUSTER_BUILD),\
-  $(if $(filter _eco1,$(SIGNED_SUFFIX)),$(ECO_CLUSTER_BUILD),$(CLUSTER_FLOW_BUILD)))))
-SIGNED_CLUSTER_GDS ?= $(SIGNED_CLUSTER_BUILD)/final.gds
-SIGNED_ROOT := $(strip $(if $(filter _eco3,$(SIGNED_SUFFIX)),$(ECO3_BUILD)/,\
-  $(if $(filter _eco2,$(SIGNED_SUFFIX)),$(ECO2_BUILD)/,$(if $(SIGNED_SUFFIX),$(ECO_BUILD)/))))
-SIGNED_CLUSTER_RTL ?= $(if $(filter _eco3,$(SIGNED_SUFFIX)),$(ECO3_CLUSTER_RTL),$(ECO_CLUSTER_RTL))
-SIGNED_TILE_RTL ?= $(ECO_TILE_RTL)
-
 # the patched top's synthesis, with release 1.2's settings, tile view and activity: the reference for equivalence
 ECO3_SYNTH := $(ECO3_CLUSTER_BUILD)/synth
 ECO3_CLUSTER_NETLIST := $(ECO3_SYNTH)/dm_cluster.v

@@ -9,7 +9,7 @@ HANDOFF_REGION_COUNT ?= 20
 # The kit has one set of extraction rules, so each level's single SPEF stands for every library corner.
 HANDOFF_RC_CORNERS := $(subst $() ,/,$(TILE_CORNERS))
 
-.PHONY: handoff signoff signoff-base signoff-eco1 signoff-eco2 release release-base release-eco1 release-eco2
+.PHONY: handoff signoff signoff-base signoff-eco1 signoff-eco2 signoff-eco3 release release-base release-eco1 release-eco2 release-eco3
 
 # $(call handoff_row,PATH,SOURCE,TARGET,LOG,CORNERS): one file of the folder, a committed file without target and log
 handoff_row = $(strip $(1))|$(strip $(2))|$(or $(strip $(3)),-)|$(or $(strip $(4)),-)|$(or $(strip $(5)),-)
@@ -41,15 +41,15 @@ HANDOFF_TILE_ROWS := \
     $(call signed_target,views-tile,$(SIGNED_TILE_BUILD)/views/dm_tile_$(corner).lib),\
     $(SIGNED_TILE_BUILD)/views_$(corner).log,$(corner))) \
   $(foreach kind,txt order,$(call handoff_row,dm_tile/dm_tile.scan_chains.$(kind),$(SCAN_TILE_CHAINS).$(kind),\
-    $(if $(filter _eco2 _eco3,$(SIGNED_SUFFIX)),$(SCAN_TILE_CHAINS).$(kind),place-tile),\
-    $(if $(filter _eco2 _eco3,$(SIGNED_SUFFIX)),$(SIGNED_TILE_BUILD)/eco.log,$(TILE_BUILD)/place.log)))
+    $(if $(SIGNED_TILE_ECO2),$(SCAN_TILE_CHAINS).$(kind),place-tile),\
+    $(if $(SIGNED_TILE_ECO2),$(SIGNED_TILE_BUILD)/eco.log,$(TILE_BUILD)/place.log)))
 
 # cluster, its netlist with the tiles as instances, and with the ECO its GDS holding the ECO tile; the top is
 # release 1.2's up to release 1.4 and the third ECO's from release 1.5
 HANDOFF_CLUSTER_GDS := $(if $(SIGNED_SUFFIX),$(SIGNED_CLUSTER_GDS),$(CLUSTER_FLOW_BUILD)/final.gds)
 HANDOFF_CLUSTER_GDS_LOG := $(SIGNED_CLUSTER_BUILD)/gds.log
-signed_top_target = $(if $(filter _eco3,$(SIGNED_SUFFIX)),$(1),final-cluster)
-HANDOFF_TOP_LOG := $(if $(filter _eco3,$(SIGNED_SUFFIX)),$(SIGNED_TOP_BUILD)/eco.log,$(CLUSTER_FLOW_BUILD)/finish.log)
+signed_top_target = $(if $(SIGNED_TOP_ECO),$(1),final-cluster)
+HANDOFF_TOP_LOG := $(if $(SIGNED_TOP_ECO),$(SIGNED_TOP_BUILD)/eco.log,$(CLUSTER_FLOW_BUILD)/finish.log)
 HANDOFF_CLUSTER_ROWS := \
   $(call handoff_row,dm_cluster/dm_cluster.gds,$(HANDOFF_CLUSTER_GDS),\
     $(call signed_target,gds-cluster,$(HANDOFF_CLUSTER_GDS)),$(HANDOFF_CLUSTER_GDS_LOG)) \
@@ -153,15 +153,15 @@ handoff: $(filter-out $(IR_BUILD)/%,$(HANDOFF_FILES)) scripts/handoff_manifest.p
 # takes the drop maps of this run.
 OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x sim-scan check-flat-timing check-ir \
   check-clock-gates check-clock-tree check-top-tree check-full-scan \
-  $(if $(filter _eco3,$(SIGNED_SUFFIX)),sim-power-unit prove-power)
+  $(if $(SIGNED_TOP_ECO),sim-power-unit prove-power)
 
 # Sign-off takes the ECO's configurations, which also read the patched sources and their synthesis, unless
 # SIGNED_TILE_BUILD=$(TILE_BUILD) asks for release 1.2's. The tile's run comes first, since the cluster's level
 # check reads its report.
-SIGNOFF_TILE := dm_tile$(subst _eco3,_eco2,$(SIGNED_SUFFIX))
+SIGNOFF_TILE := dm_tile$(if $(SIGNED_TILE_ECO2),_eco2,$(SIGNED_SUFFIX))
 SIGNOFF_CLUSTER := dm_cluster$(SIGNED_SUFFIX)
-SIGNOFF_SOURCES := $(if $(SIGNED_SUFFIX),$(ECO_COPIES) $(ECO_TILE_NETLIST)) $(if $(filter _eco2 _eco3,$(SIGNED_SUFFIX)),$(ECO2_COPIES)) \
-  $(if $(filter _eco3,$(SIGNED_SUFFIX)),$(ECO3_COPIES) $(ECO3_CLUSTER_NETLIST))
+SIGNOFF_SOURCES := $(if $(SIGNED_SUFFIX),$(ECO_COPIES) $(ECO_TILE_NETLIST)) $(if $(SIGNED_TILE_ECO2),$(ECO2_COPIES)) \
+  $(if $(SIGNED_TOP_ECO),$(ECO3_COPIES) $(ECO3_CLUSTER_NETLIST)) $(if $(filter _eco4,$(SIGNED_SUFFIX)),$(ECO4_COPIES) $(ECO4_CLUSTER_NETLIST))
 
 signoff: $(HANDOFF_VIEWS) $(SIGNOFF_SOURCES)
 	signoff run signoff/$(SIGNOFF_TILE).toml -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_TILE)
@@ -170,7 +170,7 @@ signoff: $(HANDOFF_VIEWS) $(SIGNOFF_SOURCES)
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  exit $$status
 
-# releases 1.2 and 1.3 as they were signed: their configurations, their own checks and their hand-offs
+# releases 1.2 to 1.5 as they were signed: their configurations, their own checks and their hand-offs
 signoff-base:
 	$(MAKE) --no-print-directory signoff SIGNED_TILE_BUILD=$(TILE_BUILD)
 
@@ -179,6 +179,9 @@ signoff-eco1:
 
 signoff-eco2:
 	$(MAKE) --no-print-directory signoff SIGNED_TOP_BUILD=$(CLUSTER_FLOW_BUILD)
+
+signoff-eco3:
+	$(MAKE) --no-print-directory signoff SIGNED_TOP_BUILD=$(ECO3_CLUSTER_BUILD)
 
 # the release bars on the layouts that make signoff built, level by level; only SIGNOFF PASS at both passes
 release_level = signoff run signoff/$(1).toml $(2) --release -j $(THREADS) --out $(BUILD)/release/$(1) \
@@ -201,6 +204,9 @@ release-eco1:
 release-eco2:
 	$(MAKE) --no-print-directory release SIGNED_TOP_BUILD=$(CLUSTER_FLOW_BUILD)
 
+release-eco3:
+	$(MAKE) --no-print-directory release SIGNED_TOP_BUILD=$(ECO3_CLUSTER_BUILD)
+
 # drop-in views against a build folder of an earlier release (make compare-release RELEASE_BUILD=...): the tile's
 # files byte for byte, or its LEF, netlist and DEF apart from its ECO's cells, their nets and fill, the top's netlist
 # and DEF apart from the top's ECO in the same way, the tile cell of the cluster's GDS against the tile's GDS, the
@@ -222,7 +228,7 @@ RELEASE_HANDOFF ?= $(RELEASE_BUILD)/handoff_eco2
 RELEASE_CLUSTER_GDS ?= $(RELEASE_BUILD)/eco2/dm_cluster/final.gds
 COMPARE_LOGIC_BOUND ?= 8
 COMPARE_TOP_LOGIC_BOUND ?= 16
-COMPARE_TILE_EXACT ?= $(if $(filter _eco3,$(SIGNED_SUFFIX)),yes)
+COMPARE_TILE_EXACT ?= $(if $(SIGNED_TOP_ECO),yes)
 COMPARE_TILE_FILES := final.v final.def final.gds views/dm_tile.lef $(foreach corner,$(TILE_CORNERS),views/dm_tile_$(corner).lib)
 # $(call compare_views,LEF,CLUSTER_DEF,BUMPS,HANDOFF_BUMPS,NETLIST,TILE_DEF,TILE_GDS,CLUSTER_GDS,REPORT,OPTIONS),
 # where an empty NETLIST or TILE_DEF leaves that view of the tile's ECO out

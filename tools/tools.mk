@@ -38,6 +38,9 @@ build_bench = $(SIMULATOR) verilate --binary --timing --top-module $(1) --timesc
 # $(call run_bench,TOP,FOLDER,ARGUMENTS,LOG): two-state, every register starting at a random value
 run_bench = timeout $(SIM_TIMEOUT_S) $(2)/V$(1) +verilator+rand+reset+2 $(3) > $(4) 2>&1
 
+# $(call run_bench_seeded,TOP,FOLDER,ARGUMENTS,LOG,SEED): as run_bench, with the start values drawn from SEED
+run_bench_seeded = $(call run_bench,$(1),$(2),+verilator+seed+$(5) $(3),$(4))
+
 # $(call simulate_gates,TOP,COMMAND_FILE,FOLDER,ARGUMENTS,LOG): a gate-level run in Icarus Verilog, four-state from x,
 # with the timing of the cell models off; the compile's notes on unsupported timing paths go to the log
 GATE_COMPILER := iverilog

@@ -74,6 +74,7 @@ include flow/checks_scan.mk
 include flow/checks.mk
 include flow/checks_full_scan.mk
 include flow/checks_power.mk
+include flow/checks_config.mk
 include flow/checks_gates.mk
 include flow/checks_ir.mk
 include flow/checks_flat.mk

@@ -74,7 +74,7 @@
       "+test=miss",
       "+test=modes",
       "+test=apply",
-      "+test=resets",
+      "+test=resets_config",
       "+test=corrupt",
       "+test=ring",
       "+test=reenable",

@@ -336,7 +336,10 @@ specification, section Clocks and modes.
      - ring node, configuration registers and status copy
 
 Both resets are asynchronous inputs. Each domain takes its reset through a two-flop reset
-synchronizer and uses it synchronously (Orlop-DM shaping cluster specification, section Resets). The
+synchronizer and uses it synchronously (Orlop-DM shaping cluster specification, section Resets).
+``ring_rst_n`` also enters a synchronizer on ``clk``, through which the configuration's ``clk`` side
+stops taking the ring's apply toggle. Both resets must be low together at power-up, and ``ring_rst_n``
+must be low for 4 cycles of a running ``ring_clk``. The
 constraints bound ``rst_n``, ``pwr_iso_req`` and ``ring_rst_n`` to one ``clk`` period (1176 ps) from
 the pin to their first synchronizer stage, with no hold check. The chip's path to these pins needs no
 timing, and only the minimum low time must hold at the pin.

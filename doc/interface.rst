@@ -288,8 +288,17 @@ Requests that meet
      - no write, the beats seen pass on as in a whole packet
    * - ``rst_n`` while the ring side applies
      - the reload after ``rst_n`` goes through the apply handshake, so it loads a consistent set
+   * - ``rst_n`` of any length, or pulses in any succession
+     - the reload completes after the last pulse, at most four ``ring_clk`` cycles after it ends, with
+       the last accepted configuration. A reload answer that meets a pulse is dropped and followed by
+       another
    * - ``ring_rst_n`` alone
-     - the ``clk`` copy and the datapath are unchanged, held registers return to reset values
+     - the ``clk`` copy and the datapath are unchanged, held registers return to reset values. The
+       ``clk`` side ignores the apply toggle from the second ``clk`` edge after the pin falls to the second
+       edge after it rises
+   * - both resets at power-up, ``rst_n`` ending first
+     - nothing is loaded until ``ring_rst_n`` has ended. The reload then loads the reset values, and the
+       datapath stays disabled with CTRL 0, K 192 and N 108 until software applies
    * - ``cfg_rx_force`` at a tile with no receive step in the cycle after the pulse reaches the tile's
        register (p + 1, p being the cycle in which the register holds it)
      - the release is applied in p + 2, and the forced word enters the output register with it when the

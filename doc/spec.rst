@@ -471,14 +471,23 @@ Resets
 Both resets are asynchronous inputs. Each domain takes it through a two-flop reset synchronizer and
 uses it synchronously. No port accepts a transfer while the logic behind it is in reset.
 
-After ``rst_n`` the ``clk`` side asks the ring side, through a synchronizer, for a reload. The ring
-side answers with an apply toggle and holds its data stable, and the ``clk`` side loads the held
-configuration. The datapath stays disabled until that load completes. A reset of ``rst_n`` alone
+From the first cycle of ``rst_n`` the ``clk`` side asks the ring side, through a synchronizer, for a
+reload, and the request stands until the ``clk`` side has loaded. The ring side answers with an apply
+toggle in every ``ring_clk`` cycle in which it sees the request, and holds its data stable. The ``clk``
+side ignores a toggle that arrives during ``rst_n`` and loads the held configuration at the first one
+after it, so the reload completes after every ``rst_n``, whatever its length and however closely pulses
+follow each other, at most four ``ring_clk`` cycles after the last one ends. Further toggles load the
+same values again. The datapath stays disabled until that load completes. A reset of ``rst_n`` alone
 therefore restores the configuration that was last applied.
 
-While the ring domain is in reset the ``clk`` side ignores the toggle and keeps its configuration,
-and the datapath keeps running. When the ring reset ends, the ``clk`` side takes the toggle's level
-as its new reference, so the reset toggle level is not taken as an apply. Reads then return the
+The ``clk`` side takes ``ring_rst_n`` from the pin through a synchronizer of its own, and ignores the
+toggle from the second ``clk`` edge after ``ring_rst_n`` falls to the second edge after it rises. It
+keeps its configuration meanwhile, and the datapath keeps running. By the time it listens again the
+ring domain has been in reset for the pin's minimum low time, so it never loads held values that the
+ring reset has not reached. ``ring_rst_n`` must therefore be low for its 4 ``ring_clk`` cycles while
+``ring_clk`` runs, and both resets must be low together at power-up. While it ignores the toggle the
+``clk`` side takes the toggle's level as its reference, so the reset toggle level is not taken as an
+apply. Reads then return the
 ``clk`` copy, which is the configuration in force.
 
 Power domains

@@ -153,7 +153,7 @@ handoff: $(filter-out $(IR_BUILD)/%,$(HANDOFF_FILES)) scripts/handoff_manifest.p
 # takes the drop maps of this run.
 OWN_CHECKS := check-floorplan check-slvt check-clamps sim-isolation sim-reset-x sim-scan check-flat-timing check-ir \
   check-clock-gates check-clock-tree check-top-tree check-full-scan \
-  $(if $(SIGNED_TOP_ECO),sim-power-unit prove-power)
+  $(if $(SIGNED_TOP_ECO),sim-power-unit prove-power) $(if $(filter _eco4,$(SIGNED_SUFFIX)),sim-config-resets sim-cold-start)
 
 # Sign-off takes the ECO's configurations, which also read the patched sources and their synthesis, unless
 # SIGNED_TILE_BUILD=$(TILE_BUILD) asks for release 1.2's. The tile's run comes first, since the cluster's level

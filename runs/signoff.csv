@@ -72,6 +72,25 @@ dm_cluster_eco3,timed_endpoints,67616
 dm_cluster_eco3,top_power_1p2_mw,29.6221
 dm_cluster_eco3,top_power_mw,29.6221
 dm_cluster_eco3,wire_length_um,602757
+dm_cluster_eco4,bench_cycles,3315
+dm_cluster_eco4,bench_rx_amplitudes_per_lane_cycle,1
+dm_cluster_eco4,bench_tx_amplitudes_per_lane_cycle,1
+dm_cluster_eco4,cell_area_um2,6766.83
+dm_cluster_eco4,core_area_um2,175329
+dm_cluster_eco4,die_area_um2,175329
+dm_cluster_eco4,excepted_endpoints,600
+dm_cluster_eco4,exceptions,10
+dm_cluster_eco4,hold_slack_ns,0.005696
+dm_cluster_eco4,logic_cells_changed,0
+dm_cluster_eco4,max_delays_ns,1.176
+dm_cluster_eco4,period_ns,1.176
+dm_cluster_eco4,power_mw,301.514
+dm_cluster_eco4,setup_slack_ns,0.057451
+dm_cluster_eco4,synth_cells,26162
+dm_cluster_eco4,timed_endpoints,67616
+dm_cluster_eco4,top_power_1p2_mw,29.6222
+dm_cluster_eco4,top_power_mw,29.6222
+dm_cluster_eco4,wire_length_um,602810
 dm_tile,bench_cycles,2141
 dm_tile,bench_rx_amplitudes_per_lane_cycle,1
 dm_tile,bench_tx_amplitudes_per_lane_cycle,1
